@@ -1,0 +1,55 @@
+// Butare-PS package
+
+package butare_pkg;
+
+  // sizing
+  localparam int FILTER_CHIPS = 64;
+  localparam int WINDOW_SAMPLES = 2 * FILTER_CHIPS;
+  localparam int DELAYS = 2 * FILTER_CHIPS;
+  localparam int PARTIALS_PER_SYMBOL = 256 / FILTER_CHIPS;
+  localparam int USERS = 15;
+  localparam int SLOTS = 15;
+  localparam int FRAME_HALF_CHIPS = 76800;
+  localparam int SYMBOL_HALF_CHIPS = 512;
+
+  // widths
+  localparam int SAMPLE_BITS = 4;
+  localparam int PARTIAL_BITS = 12;
+  localparam int SUM_BITS = 16;
+  localparam int ENERGY_BITS = 24;
+  localparam int CODE_NUMBER_BITS = 24;
+  localparam int HALF_CHIP_BITS = 17;
+  localparam int DWELL_BITS = 11;
+
+  // memories
+  localparam int RAM_ADDR_BITS = 9;
+  localparam int RAM_DATA_BITS = 32;
+  localparam int RAMS = 12;
+
+  // pipeline latencies in clk cycles
+  localparam int CODE_LATENCY = 2;
+  localparam int FILTER_LATENCY = 3;
+
+  // scan shift groups of the clock gates
+  localparam int GROUP_WINDOW = 0;
+  localparam int GROUP_CODE = 1;
+  localparam int GROUP_FILTER0 = 2;
+  localparam int GROUP_FILTER1 = 3;
+  localparam int GROUP_ACC = 1;
+  localparam int GROUP_PROFILE = 0;
+  localparam int GROUP_PEAK = 0;
+  localparam int GROUP_REG = 1;
+  localparam int GROUP_BIST = 1;
+
+  // one slot of the data path: what every unit needs to know of the user in this cycle
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] user;
+    logic [6:0] delay;
+    logic       first;
+    logic       last;
+    logic       dwell_first;
+    logic       dwell_end;
+  } slot_t;
+
+endpackage
