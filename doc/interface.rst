@@ -192,11 +192,13 @@ smp_frame marks the word that is half-chip 0 of an uplink radio frame
 (76,800 half-chips). The block counts accepted words in a half-chip count
 from 0 to 76,799, which a marked word sets to 0. The count is aligned once
 the first marked word after a core reset has been accepted. No user starts
-until then.
+until then. Before alignment the count starts at 0 and advances with every
+word, so HALF_CHIP reads 1 after the first unmarked word.
 
-Timing. A word must be at least 14 cycles after the previous one on average.
-One word can wait in a holding register, so a word that comes up to 14
-cycles late is absorbed without loss. A word that arrives while another is
+Timing. Words must come no faster than one every 15 cycles on average,
+because a sample period takes exactly 15 cycles. One word can wait in a
+holding register, so a word that comes up to 14 cycles late is absorbed
+without loss. A word that arrives while another is
 still held is dropped, and the drop counter SMP_DROPS counts it.
 
 Frame check. A marked word is expected exactly when the count wraps. If an
@@ -245,7 +247,10 @@ and are never interleaved with another list. Lists of different users come
 in any order; lists of one user come in dwell order.
 
 A list is dropped whole, summary word included, if the report FIFO
-(16 words) cannot take all of it when it is complete. RPT_DROPS counts
+(16 words, behind the output register) cannot take all of it when it is
+complete. The decision is taken on the FIFO's fill in the cycle the list
+completes, without credit for a word taken in that cycle. A list that was
+complete before its user was disabled is still sent. RPT_DROPS counts
 dropped lists. The search never waits for the finger manager.
 
 Path detection
@@ -260,7 +265,9 @@ at d-1 and d-2, and at least equal to the entries at d+1 and d+2. A
 neighbour outside 0 to 127 is left out of the compare. This masks the 1-chip
 sidelobes and gives exactly one path for a plateau, at its first delay. The
 six greatest paths are reported, in descending energy. Of two paths of equal
-energy the one at the lower delay ranks first.
+energy the one at the lower delay ranks first. The threshold is kept at its
+full width of 28 bits, so a threshold above 2\ :sup:`24` - 1 admits no
+path.
 
 The energy of one symbol is computed as follows. For each antenna the four
 64-chip partial correlations of the symbol are summed into a 16-bit complex
@@ -307,7 +314,7 @@ the next acknowledge.
 
 Addresses are byte addresses of 32-bit registers. Bits 1:0 of reg_addr are
 ignored. A read of an address that is not listed returns 0, and a write
-there has no effect. Reading has no side effect, and writing the same value
+there has no effect. Bits that a register does not list read 0. Reading has no side effect, and writing the same value
 twice has the same effect as writing it once.
 
 .. list-table::
@@ -389,8 +396,9 @@ twice has the same effect as writing it once.
      - 0
      - 16:0: timing offset in half-chips, 0 to 76,799
 
-u is the user, 0 to 14. A write of USER_OFFSET with a value of 76,800 or more
-is ignored. BIST fail bits 0 to 3 are the antenna 0 accumulator banks 0 to 3,
+u is the user, 0 to 14. A write of USER_OFFSET whose bits 16:0 are 76,800 or
+more is ignored. PARTIALS trails the slots by the pipeline, a few sample
+periods at most. BIST fail bits 0 to 3 are the antenna 0 accumulator banks 0 to 3,
 bits 4 to 7 those of antenna 1, and bits 8 to 11 the profile banks 0 to 3.
 
 Starting and stopping a user
@@ -403,9 +411,10 @@ phase is decided in one place for all units, so a user starts at exactly one
 frame boundary even if the enable is written in the cycles around it. Its
 first dwell starts there.
 
-A user whose enable is cleared (or whose CTRL bit 0 is cleared) stops within
-one sample period (at most 16 clk cycles after the write is performed): its
-active bit falls, its dwell is abandoned and no list is sent for it. A user is
+A user whose enable is cleared (or whose CTRL bit 0 is cleared) stops in its
+next slot, which comes within one sample period while samples flow: its
+active bit falls, its dwell is abandoned and no list is sent for it. While
+the front end pauses, the active bit stays 1 until that slot. A user is
 disabled once USER_CTRL reads enable 0 and active 0.
 
 USER_CODE and USER_OFFSET can be written only while the user is disabled. A
@@ -419,14 +428,18 @@ Dwell
 -----
 
 A dwell of an active user lasts DWELL symbols. Each user takes the value of
-DWELL when its dwell starts, so a write applies from each user's next dwell.
+DWELL in the first slot of its dwell, so a write applies from each user's next dwell.
 The first symbol of a dwell replaces the profile, and the others add to it.
 The next dwell starts immediately after the last symbol.
 
 The peak detector reads the finished profile while the next dwell runs. The
 next dwell writes delay 0 of the profile 385 sample periods (5,775 cycles)
 after the dwell end, and the worst case, all 15 users ending in one sample
-period, needs 3,840 profile reads, so the reports never mix two dwells.
+period, needs 3,840 profile reads. Users that end in one sample period share their
+phase within a symbol, so their banks see no update for the next 384 sample
+periods, and the scans finish in time. Users whose dwells end a few sample
+periods apart while others update their banks can exceed the deadline in
+the worst alignment; this case is not covered by a bound.
 
 Throughput
 ----------
@@ -606,3 +619,4 @@ and read done and fail through it or the BIST register. BIST takes
 10,240 operations, each one clk cycle, plus a few cycles between
 elements (about 90 us). The fail bits are
 sticky until the next run starts, and a new run starts when bist_run rises.
+Done and the fail bits hold after bist_run falls.
