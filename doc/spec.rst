@@ -151,6 +151,11 @@ is issued, so that the filters always see the window of the slot's own
 period. The window is cleared by rst_n, so samples before the first
 accepted word read as 0.
 
+A period starts in the cycle that takes the held word, and slot 0 is issued
+in the next cycle. With ``CODE_LATENCY`` = 2 the windows shift 2 cycles
+after slot 0 is issued, so the filters see the new window in the same cycle
+as slot 0's descriptor and code bits.
+
 Outputs: ``slot_issue``, ``slot_user``, ``half_chip``, ``aligned``,
 ``frame_error`` (a pulse at the period that fails the check), ``smp_drop``
 (a pulse per dropped word) and the two windows, flattened with position n
@@ -164,6 +169,11 @@ file, computes the phase, and outputs the descriptor and the 128 code bits
 of the user's current segment, ``CODE_LATENCY`` cycles after the slot is
 issued. Code bit 2c is the sign of the I part of chip c of the segment, and
 bit 2c+1 the sign of its Q part (1 is -1).
+
+The first register stage holds the user's phase, settings and start
+decision. The second holds the user's ring entry (LFSR states, code bits and
+dwell count) and the descriptor, so the descriptor and the code bits come
+out 2 cycles after the slot is issued.
 
 Start and stop. A user becomes active in the slot where p = 0 if the count
 is aligned and CTRL bit 0 and its own enable are both 1. It stops in its
@@ -201,8 +211,10 @@ sum over the 64 taps of sample times the conjugate code chip. Tap c is
 window position 126 - 2c. With sample (I, Q) and code signs (a, b), the
 product is (aI + bQ) + j(aQ - bI), a sum or difference of I and Q per
 component, so no multiplier is needed. The results are 12-bit signed
-partials. The filter has ``FILTER_LATENCY`` pipeline stages and passes the
-descriptor along with its partials.
+partials. The filter has ``FILTER_LATENCY`` (3) pipeline stages and passes
+the descriptor along with its partials, so the partials of a slot reach the
+accumulator 3 cycles after its descriptor leaves the code unit and 5 cycles
+after the slot is issued.
 
 Coherent accumulator
 ~~~~~~~~~~~~~~~~~~~~
@@ -216,6 +228,33 @@ with four pipelined, folded 16-bit squarers, adds the squares, shifts right
 by ESHIFT and saturates to 24 bits. It also gives a pulse for each processed
 slot, which advances PARTIALS by 2.
 
+Counted from the cycle t in which the partials and the descriptor arrive
+from the filters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - t
+     - port B read issued for the slot's bank and address
+   * - t + 2
+     - stored sum in the wrapper's output register, partials added
+   * - t + 3
+     - sum registered and written back through port A, ``partial_done``
+       pulses
+   * - t + 5
+     - squares of the four sums registered
+   * - t + 6
+     - squares added, sum shifted by ESHIFT
+   * - t + 7
+     - ``energy`` and ``energy_slot``
+
+Only slots with q = 3 are valid in the energy stage. Because the shift is
+applied in cycle t + 6, ``energy`` carries the ESHIFT value of the cycle
+before it appears. The next access to the same user and delay comes 1,920
+cycles later, so the sum needs no bypass from the write back to the read.
+
 Delay profile
 ~~~~~~~~~~~~~
 
@@ -224,8 +263,10 @@ Four single-port SRAMs hold each user's 128 profile entries: bank user mod
 saturated sum in cycle t + 2 in the same bank. Users come in order, so the
 next two users use other banks, also across the wrap from user 14 to user 0,
 and the read-modify-write never meets itself. The first symbol of a dwell
-writes without reading. After the write of a slot marked dwell_end, the
-profile tells the peak detector that the user's profile is complete.
+writes without reading, which leaves the bank free for the peak detector
+in cycle t. After the write of a slot marked dwell_end, the profile tells
+the peak detector that the user's profile is complete: ``scan_request``
+pulses with ``scan_user`` in cycle t + 3.
 
 The peak detector reads through a port of its own. It asks for a bank and
 address, and the profile grants the read in a cycle where the bank has no
@@ -245,6 +286,21 @@ list of six candidates in one cycle: the entry is compared with all six
 shift down. When the list is complete it goes to the report FIFO (16 words)
 whole, or is dropped whole and counted if the FIFO has too little room.
 rpt_ready drives the FIFO pop and the output register load directly.
+
+The detector sets the user's pending bit in the cycle after
+``scan_request`` and asks for its first read in the cycle after that, 2
+cycles after the request. It then asks in every cycle and advances the
+address on every grant, and each grant returns its entry 2 cycles later.
+The next pending user starts in the cycle of the last grant, so scans run
+back to back. With free banks the two passes take 256 cycles, and the first
+word of the list is in the output register about 268 cycles after
+``scan_request``. A list of n paths follows with its other n words in the
+next n cycles while rpt_ready is 1.
+
+The FIFO holds 16 words behind the output register. A list of n paths is
+n + 1 words long and is taken if the fill in the cycle the list completes
+plus n + 1 is at most 16. A word that leaves the FIFO in that cycle is not
+credited.
 
 Register port
 ~~~~~~~~~~~~~
@@ -266,6 +322,11 @@ reg_clk half.
 
 ``reg_file`` holds the registers of the interface document in the clk
 domain, with the counters and the write protection of the user settings.
+
+An access passes two synchronizers, one core cycle and the reg_clk output
+register. In simulation reg_ack rises at most 6 reg_clk edges after the
+edge that samples reg_req at 1, against the limit of 10 in the interface
+document.
 
 Memories
 --------
@@ -335,6 +396,32 @@ cleared while scan_en is 0, gives the phase, so scan edge k after scan_en
 rises clocks group k mod 4. The test data register and the stagger counter
 are not scanned, because they hold the test set-up.
 
+Resets and clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register with a reset has an asynchronous one. Simulation applies an
+asynchronous reset only on its falling edge, and a synchronized reset can
+start low without one. A clock gate with a functional enable is therefore
+opened while its reset is asserted (the enable is ORed with the inverted
+reset) where the registers behind it have a non-zero reset value, so they
+take it at the next clock edge. The register file opens every gate this
+way, for DWELL (150) and CFAR (0x40) and also for the codes, offsets,
+counters and PARTIALS. The register port does the same for reg_rdata, and
+the BIST controller for its March state. Registers with a non-zero reset
+behind a gate that is always enabled, such as the slot counter parked on
+15, need nothing more.
+
+The test data register has a reset of its own. tdr_trst_n clears it at
+once, and the release passes two tdr_tck flops. The raw tdr_trst_n is ANDed
+back in after them. This changes nothing in silicon, but it clears the
+register in a simulation that starts with tdr_trst_n low and tdr_tck
+stopped. The update stage (test_mode and bist_run) falls to 0 with the
+reset, which takes the block out of test mode.
+
+The stagger counter runs on scan_clk and is cleared asynchronously while
+scan_en is 0. The first scan_clk edge after scan_en rises therefore always
+clocks group 0, whatever capture edges came before.
+
 Memory BIST
 -----------
 
@@ -346,3 +433,512 @@ on both ports would hide a fault on either. Address, data background and
 controls are broadcast, and each wrapper compares its registered read data
 and keeps its fail bit. The controller keeps MEN and BIST_MEN at 0 in the
 cycle before and after BIST_EN changes, as the macros require.
+
+A run has two data backgrounds of 5,120 operations each (March C- is 10
+operations per address, 512 addresses), plus the cycles between elements,
+10,254 clk cycles in all. That is 89 us at 115.2 MHz.
+
+Scan
+----
+
+After synthesis ``flow/scan_swap.py`` replaces every flop behind a clock
+gate with its scan twin (``sg13g2_dfrbpq_1`` with ``sg13g2_sdfrbpq_1``),
+connects SCE to scan_en and ties SCD low through one tie cell per clock
+gate. The first synthesis has 9,020 flip-flops behind 123 clock gates. The
+23 that are not swapped are the 21 of the test data register and the 2 of
+the stagger counter, so 8,997 flops go into the chains. The chains are
+stitched at placement. That step is not in the flow yet, and until it is,
+``scan_out`` is tied to 0 in the RTL and shift mode has no timed path into
+any register.
+
+Chains and groups
+~~~~~~~~~~~~~~~~~
+
+The 16 chains run from scan_in(n) to scan_out(n) and are ordered by
+placement. Their lengths must be within 5% of one another. With 8,997
+flops a chain holds about 8,997 / 16 = 562, so two chains may differ by no
+more than about 28 flops.
+
+Shift group g is made of chains 4g to 4g+3, and every flop of a group is
+clocked through a clock gate of that group. Each group must hold a quarter
+of the flops within 2% (2,249 flops, plus or minus 45) and lie in a
+compact region of the core.
+
+A clock gate takes its group from the ``GROUP`` parameter, which the units
+set from the ``GROUP_*`` values in ``butare_pkg``. The current assignment
+is shown below, with the flops of each unit from the synthesis of each unit
+alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - units
+     - flops
+   * - 0
+     - sample window, delay profile, peak detector
+     - 2,126 + 223 + 1,118 = 3,467
+   * - 1
+     - code unit, coherent accumulator, register port and file, BIST,
+       reset synchronizers
+     - 3,074 + 945 + 851 + 27 + 6 = 4,903
+   * - 2
+     - matched filter, antenna 0
+     - 354
+   * - 3
+     - matched filter, antenna 1
+     - 354
+
+This assignment does not meet the 2% rule and must be rebalanced against
+the flop counts of the placed design. Because the code unit alone holds
+more than a quarter of the flops, a unit-to-group table is not enough. The
+code unit's user ring (3,000 flops behind one gate) and the two sample
+windows (1,024 flops each) need more clock gates so that their flops can
+be shared among groups.
+
+Chain rules
+~~~~~~~~~~~
+
+* Where a chain passes from a flop on one clock root (``u_clk_mux``) to a
+  flop on the other (``u_reg_clk_mux``), a lockup latch
+  (``sg13g2_dllrq_1``) is placed between them. Both roots carry scan_clk
+  in test mode, but they reach their flops with different insertion
+  delays.
+* No chain ends on the first stage of a synchronizer, so the scan_out
+  wire never loads that node.
+* Shift hold violations are repaired on the path from Q to the next flop's
+  SCD pin, with delay cells. A clock is never moved to repair them,
+  because the clock tree is balanced for the functional paths.
+
+Floorplan
+---------
+
+The floorplan is made by Python scripts that run in OpenROAD and find
+every object by query: ``flow/floorplan_size.py`` sizes the die,
+``flow/place_macros.py`` finds the 12 SRAMs by master and instance name and
+places them, and ``flow/place_pins.py`` places the signal ports by name
+prefix. Each script stops with an error when it meets an object it has no
+rule for, and ``flow/place_macros.py`` also when the west strip or the
+central band would fall below its minimum. ``scripts/check_floorplan.py``
+checks the result on the placed database.
+
+Size
+~~~~
+
+The core is sized from the synthesized cell area, the area that the scan
+swap will add (14.5 um\ :sup:`2` a flop, the difference between
+``sg13g2_sdfrbpq_1`` and ``sg13g2_dfrbpq_1``) and the macros, at 52%
+utilization. The core is 1.6 times as wide as it is tall. With the first
+synthesis (716,444 um\ :sup:`2` of standard cells, 9,020 flops):
+
+.. code-block:: text
+
+   macros  8 x 685.49 x 219.77 + 4 x 416.64 x 191.34  = 1,524,081 um2
+   cells   716,444 + 14.5 x 9,020 = 716,444 + 130,790  =   847,234 um2
+   needed  847,234 + 1,524,081                         = 2,371,315 um2
+   core    2,371,315 / 0.52                            = 4,560,221 um2
+   width   sqrt(1.6 x 4,560,221) = 2,701.2, on the 0.48 um site  = 2,701.44 um
+   height  2,701.44 / 1.6 = 1,688.4, on the 3.78 um row          = 1,689.66 um
+
+The rounding leaves a planned utilization of 2,371,315 / (2,701.44 x
+1,689.66) = 51.95%. For the ring, the die adds 36 Metal2 tracks (17.28 um)
+east and west and 42 Metal3 tracks (17.64 um) north and south, so it
+measures 2,736.0 x 1,724.9 um (1.59:1).
+
+The floorplan step starts the rows at the first multiple of the row height
+above the core's south edge, 18.90 um in place of 17.64 um. The core it
+builds is therefore one row (3.78 um) shorter than computed, and the
+central band below is narrower by as much.
+
+``flow/floorplan_size.py`` reads the flow's own synthesis netlist. It
+leaves out the buffers that ABC inserts, adds one tie cell for every tied
+pin (as the floorplan will), and counts only the 8,997 flops that the scan
+swap will replace. Its figures are written to ``floorplan.json`` in the
+variant's build folder and differ from the ones above by the synthesis
+they start from.
+
+SRAMs
+~~~~~
+
+The SRAMs stand in four rows of three, with the profile SRAM at the east
+end of each row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row, north to south
+     - west
+     - middle
+     - east
+     - orientation
+   * - 1, flush with the north core edge
+     - ``u_acc_a0_b0``
+     - ``u_acc_a0_b1``
+     - ``u_prof_b0``
+     - R0
+   * - 2
+     - ``u_acc_a0_b2``
+     - ``u_acc_a0_b3``
+     - ``u_prof_b1``
+     - MX
+   * - 3
+     - ``u_acc_a1_b2``
+     - ``u_acc_a1_b3``
+     - ``u_prof_b2``
+     - R0
+   * - 4, flush with the south core edge
+     - ``u_acc_a1_b0``
+     - ``u_acc_a1_b1``
+     - ``u_prof_b3``
+     - MX
+
+The profile SRAMs are flush with the east core edge. The macros' signal
+pins lie on their south edge in R0, so rows 1 and 2 face each other across
+a channel of 110 um (``ROUTING_CHANNEL``), and rows 3 and 4 across another.
+Every macro has a keep-out of 10 um (``MACRO_HALO``), and neighbours in a
+row are two keep-outs (20 um) apart on the site grid. The main sizes follow:
+
+.. code-block:: text
+
+   row width      416.64 + 2 x 685.49 = 1,787.62 um of macros, + 2 x 20 = 1,827.62 um
+   column height  4 x 219.77 + 2 x 110                                 = 1,099.08 um
+   central band   1,689.66 - 1,099.08                                  =   590.58 um (at least 530)
+   west strip     2,701.44 - 1,827.62 - 10                             =   863.82 um (at least 780)
+
+The three columns are each snapped down to the 0.48 um site, so the west
+strip can lose up to about 1.4 um more. With the row lost as described
+above, the central band comes to 586.80 um.
+
+Regions
+~~~~~~~
+
+The central band, between rows 2 and 3, is meant for the energy stage, the
+profile update and the peak detector. It is open to the east edge, where
+the report pins are. The west strip is meant for the sample window, the
+code unit and the two filters, next to the sample pins. No region
+constraints are set, so the global placer decides where each cell goes.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - position
+   * - clk, rst_n
+     - west
+     - northwest corner, 30 um below the core's north edge
+   * - ``smp_*``
+     - west
+     - 70 um below the core's north edge
+   * - ``rpt_*``
+     - east
+     - centred on the central band
+   * - ``tdr_*``, ``scan_*``, ``reg_*``
+     - south
+     - in this order from west to east, spread from 30 um east of the
+       core's west edge to 30 um short of the end of the west strip
+
+Pins on the west and east edges are on Metal3 and those on the south edge
+on Metal2, at least 4 um apart. The supply pins are described with the
+power grid.
+
+Clock tree
+----------
+
+The clock tree is not built yet. Every figure in this section is an
+estimate, and the SRAM figures rest on the macros' Liberty views.
+
+clk enters at the northwest corner and passes its port buffer and the test
+clock mux (``u_test_ctrl/u_clk_mux``). A scripted trunk then carries it
+along three kinds of branch: one into the west strip, which holds about
+three quarters of the flops, one east along each accumulator channel, and
+one east along the central band. From the ends of the trunk the tree
+builder (clock tree synthesis) buffers the rest of the way to the clock
+gates and the flops.
+
+The longest branch runs about 1.4 mm south from the corner and 2.7 mm east
+along the south channel, about 4 mm. The insertion delay at the slow
+corner is estimated as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - estimate (ns)
+   * - port buffer and clock mux
+     - 0.3
+   * - trunk, 4 mm at about 0.26 ns/mm
+     - 1.04
+   * - clock gate
+     - 0.5
+   * - two or three leaf levels
+     - 0.6 to 0.8
+   * - total
+     - 2.44 to 2.64
+   * - total with the 5% late derate
+     - 2.6 to 2.8
+
+The target is 3.0 ns. The flops must lie within 0.25 ns of one another, and
+the SRAM clock pins 0.25 to 0.35 ns ahead of the flops' mean. That keeps
+the whole tree within the skew limit of 0.6 ns (0.25 + 0.35).
+
+The early SRAM clock is for the read path. The wrapper registers DOUT at
+the macro. DOUT is valid 6.6 ns after the macro's clock in the slow
+(1.08 V, 125 C) Liberty view, 6.95 ns with the 5% derate, so
+
+.. code-block:: text
+
+   8.68 - 0.26 (uncertainty) - 6.95 (DOUT) - 0.25 (setup) = 1.22 ns
+
+remain for the DOUT wire and the skew, plus the 0.25 to 0.35 ns of the
+early SRAM clock. The paths into the SRAMs (address, data and enables) lose
+the same 0.25 to 0.35 ns, which must be checked once the tree is built.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - use
+   * - Metal1
+     - horizontal
+     - followpins on every row, 0.44 um
+   * - Metal4
+     - vertical
+     - the SRAMs' own supply pins (VDD!, VDDARRAY!, VSS!)
+   * - Metal5
+     - horizontal
+     - straps across every SRAM, 1.8 um wide at a 20 um pitch, which reach
+       its Metal4 pins, and the ring (5 um)
+   * - TopMetal1
+     - vertical
+     - straps 2.2 um wide at about 76 um, a pair of 5 um straps under each
+       chip tap, and the ring (5 um)
+
+The ring runs 4.5 um outside the core, on Metal5 and TopMetal1. The
+standard cell rows are fed from the TopMetal1 straps through via stacks
+down to Metal1. There are no Metal5 straps over the rows, because in the
+core grid they stop the grid generator's via stacks from Metal1 to
+TopMetal1. VDD! and VDDARRAY! of every SRAM both connect to VDD. TopMetal2
+belongs to the chip, and the block uses none of it. Signals are routed on
+Metal2 to Metal5.
+
+The chip taps each rail from TopMetal2 at one sixth, one half and five
+sixths of the block's width, on the north and on the south edge. The tap
+straps run the full height of the die, and each end is a block supply pin
+on TopMetal1, so every rail has three pins on the north edge and three on
+the south. At each tap the VSS pin lies just west of the VDD pin, and
+``flow/supply_pins.tcl`` checks that each pin is within 9 um of its tap.
+The regular straps sit midway between taps so that the two never collide.
+
+The static drop must stay within 2% of the supply per rail at 1.25 times
+the full-load power. Drop scales with current, so the limit is held as
+2% / 1.25 = 1.6% at the workload's full-load power. The same limit applies
+to scan shift with the four-edge stagger at 50% data toggle. The power is
+estimated at 63 mW at the typical corner. That is an estimate, and no power
+or IR analysis has been run yet. At 1.2 V it gives:
+
+.. code-block:: text
+
+   current       63 mW / 1.2 V = 52.5 mA, x 1.25 = 65.6 mA
+   allowed drop  2% of 1.2 V = 24 mV per rail
+   grid          24 mV / 65.6 mA = 0.37 ohm from the six taps of a rail
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - now
+   * - cells
+     - 33,000
+     - 33,765 in the first synthesis, with 12 macros, 123 clock gates and 5
+       muxes (2 clock muxes and 3 reset bypasses)
+   * - standard cell area
+     - sets the core size
+     - 0.716 mm\ :sup:`2` before the scan swap, 0.847 mm\ :sup:`2` after
+   * - utilization
+     - 52%
+     - 51.95% planned
+   * - hold buffers
+     - under 8% of the cell area (about 57,000 um\ :sup:`2`)
+     - not yet inserted
+   * - clock insertion delay, slow corner
+     - 3.0 ns
+     - 2.6 to 2.8 ns estimated
+   * - clock skew
+     - 0.6 ns
+     - not yet built
+   * - static IR drop per rail
+     - 1.6% at the workload's power
+     - not yet run
+   * - samples, input delay
+     - 3.5 ns of 8.68
+     - in ``sdc/butare_ps.sdc``
+   * - reports and rpt_ready, input and output delay
+     - 4.3 ns of 8.68
+     - in ``sdc/butare_ps.sdc``
+   * - register port, input and output delay
+     - 9 ns of 20
+     - in ``sdc/butare_ps.sdc``
+   * - scan and test data register ports
+     - 8 ns of 20
+     - in ``sdc/butare_ps.sdc``
+
+The port delays are taken outside the block, from the mean arrival of the
+port's clock, so the block keeps the rest of the period.
+
+The cells by unit below come from an unmapped Yosys synthesis of each unit
+alone. They count generic gates, not kit cells, so they do not add up to
+the mapped total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``sample_window``
+     - 2,228
+   * - ``code_unit``
+     - 5,556
+   * - ``matched_filter``
+     - 7,569 each
+   * - ``coherent_acc``
+     - 6,302
+   * - ``delay_profile``
+     - 1,083
+   * - ``peak_detector``
+     - 5,618
+   * - ``reg_port``
+     - 173
+   * - ``reg_file``
+     - 3,025
+   * - ``mbist``
+     - 130
+   * - ``tdr``
+     - 41
+   * - ``test_ctrl``
+     - 24
+
+Filter length
+~~~~~~~~~~~~~
+
+``FILTER_CHIPS`` = 64 is used because it gives the cell count nearest the
+planned 33,000. The filters and, through the window and segment lengths,
+the sample window and the code unit scale with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - at 64
+     - at 32
+     - saving
+   * - ``matched_filter`` (mapped), two
+     - 6,987
+     - 3,535
+     - 2 x 3,452 = 6,904
+   * - ``sample_window`` (unmapped)
+     - 2,228
+     - 1,204
+     - 1,024
+   * - ``code_unit`` (unmapped)
+     - 5,556
+     - 4,247
+     - 1,309
+
+At 32 chips the block would have 33,765 - 9,237 = 24,528 cells, about
+25,000, which is 8,472 under the planned count, while 64 chips lie 765
+over it.
+
+Verification
+------------
+
+The reference model, ``model/butare_model.py``, works at the level of the
+sample period. It takes one sample word at a time, runs all 15 slots of
+that period and applies register accesses between words. It is bit-exact in
+the report words, the counters and the registers, but it has no cycle
+timing. ``model/test_model.py`` checks it against brute-force LFSRs, direct
+correlation and hand-built profiles (pytest).
+
+``tests/gen_cases.py`` writes the cases of the testbench into
+``tests/cases/<run>/``: the sample words, register accesses, resets and
+stalls, and the lists that the model expects. Each case is also run in the
+model with every access a few words early, and its lists and read values
+must not change, so the outcome does not depend on where in its window
+the testbench performs an access.
+
+``tb/butare_ps_tb.sv`` is the testbench of the whole block. It compares
+every report word with the model's lists, checks the register port
+handshake limits on every access, and is run once per ``+test`` argument
+(listed in ``design.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``workload``
+     - all 15 users at full load, dwell 1 then 2, PARTIALS rate over the
+       full-load window (at least 2,000 per 1,000 cycles)
+   * - ``delays``
+     - paths at offset + 10 and + 127 reported as ranks 0 and 1 at those
+       delays, and a user whose offset is near the end of the frame
+   * - ``ready``
+     - random rpt_ready and a 5,000-cycle stall, each word once and in
+       order, whole lists dropped and RPT_DROPS equal to the drops
+   * - ``gaps``
+     - sample gaps of 15, 16 and 14 cycles without a drop
+   * - ``regreset``
+     - each reset in each cycle of a register transfer, both together, a
+       slow master held through rst_n, accesses at the third edge after a
+       reset
+   * - ``boundary``
+     - enable written in each cycle around a frame boundary, each user
+       started at exactly one boundary
+   * - ``dwell``
+     - DWELL changed mid-dwell (2, 0, 2), each running dwell keeps its
+       length, a noise-only user sends a summary word alone
+   * - ``resets``
+     - first accepted word at the third clk edge after rst_n, then each
+       reset alone and all three together while samples flow
+   * - ``bist``
+     - BIST started and read through the test data register and the BIST
+       register, test_mode cleared by tdr_trst_n
+   * - ``frame``
+     - a dropped word, a marked word off the count and rst_n alone, with
+       lists only from aligned dwells
+   * - ``user_ctrl``
+     - ignored settings writes and enables while active, disable and enable
+       within 2 us, stop while the samples pause
+   * - ``registers``
+     - reset values, USER_OFFSET limit, random accesses against a register
+       model, ESHIFT 15 and a threshold above 2\ :sup:`24` - 1
+
+Not covered yet:
+
+* A frame that wraps without a marked word. The testbench runs are far
+  shorter than a frame (76,800 words), so only the model tests check it.
+* Gate-level simulation of the netlist.
+* Scan and the shift stagger. The chains are not stitched, and only a
+  simulation of the scan netlist can show the stagger at work.
+* The BIST fault case (a stuck write enable), which needs the BIST netlist
+  simulation.
+
+Open points
+-----------
+
+The scan deadline of 5,775 cycles holds when the users whose dwells end
+together share their phase, because their banks then see no update for
+the next 384 sample periods. Users whose dwells end a few sample periods
+apart, while other users update their banks, can exceed the deadline in
+the worst alignment. No bound for that case has been found so far.
