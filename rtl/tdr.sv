@@ -36,11 +36,7 @@ module tdr
     end
   end
 
-  // AND the raw reset back in
-  // This changes nothing in silicon. It clears the stages below in a
-  // simulation that starts with tdr_trst_n low and tck stopped, where the
-  // synchronizer sees neither a reset edge nor a clock edge.
-  assign tck_rst_n = trst_n & released;
+  assign tck_rst_n = released;
 
   // bring BIST done into tck
   always_ff @(posedge tck or negedge tck_rst_n) begin

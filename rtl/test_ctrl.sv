@@ -67,8 +67,10 @@ module test_ctrl
 
   // count scan edges while shifting
   // The clear is asynchronous so that the first edge after scan_en rises
-  // always clocks group 0, with or without capture edges before it.
-  always_ff @(posedge scan_clk or negedge scan_en) begin
+  // always clocks group 0, with or without capture edges before it. The
+  // counter runs on the muxed core root, which is scan_clk in test mode, so
+  // in functional mode it sits cleared on clk instead of on an idle clock.
+  always_ff @(posedge core_clk or negedge scan_en) begin
     if (!scan_en) begin
       stagger <= 2'd0;
     end else begin

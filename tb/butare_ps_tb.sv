@@ -445,7 +445,9 @@ module butare_ps_tb;
   logic        ack_before = 1'b0;
   logic [31:0] rdata_before = '0;
 
+  // a request still up when reg_rst_n falls counts as a new one after it
   always @(posedge reg_req) request_acked = 1'b0;
+  always @(negedge reg_rst_n) request_acked = 1'b0;
 
   always @(posedge reg_ack) begin
     if (monitor_on) begin
@@ -1035,6 +1037,60 @@ module butare_ps_tb;
         fail($sformatf("DWELL after a slow write through rst_n reads %0d", data));
     end
 
+    // reg_req held through reg_rst_n after reg_ack rose
+    note("reg_rst_n under an acknowledged request");
+    for (int k = 0; k < 8; k++) begin
+      int edges;
+      reg_write(CFAR, 32'(8'h30 + k));
+      @(posedge reg_clk);
+      #DRIVE_NS;
+      reg_addr = CFAR;
+      reg_we = 1'b0;
+      reg_req = 1'b1;
+      edges = 0;
+      while (reg_ack !== 1'b1 && edges < 40) begin
+        @(posedge reg_clk);
+        edges++;
+      end
+      if (reg_rdata !== 32'(8'h30 + k)) fail($sformatf("CFAR reads %08h before reg_rst_n", reg_rdata));
+
+      // assert reg_rst_n k cycles after the acknowledge, between reg_clk edges
+      repeat (k) @(posedge reg_clk);
+      #(DRIVE_NS + 2.5);
+      fork
+        pulse(1, 0.0, 60.0);
+        begin
+          // Check before the next reg_clk edge, because the reset is asserted
+          // asynchronously.
+          #1.0;
+          if (reg_ack !== 1'b0) fail($sformatf("reg_ack still 1 after reg_rst_n fell (%0d cycles after it rose)", k));
+          while (reg_rst_n !== 1'b1) begin
+            @(posedge reg_clk or posedge reg_rst_n);
+            if (reg_ack !== 1'b0) fail("reg_ack is 1 while reg_rst_n is 0");
+          end
+        end
+      join
+
+      // the held request is taken again, at the third edge after the release
+      edges = 0;
+      while (edges < 2) begin
+        @(posedge reg_clk);
+        if ($realtime > reg_release) edges++;
+      end
+      @(posedge reg_clk);
+      edges = 0;
+      while (reg_ack !== 1'b1 && edges < 40) begin
+        @(negedge reg_clk);
+        edges++;
+      end
+      if (edges > 11) fail($sformatf("request held through reg_rst_n acknowledged after %0d cycles", edges - 1));
+      if (reg_rdata !== 32'(8'h30 + k))
+        fail($sformatf("request held through reg_rst_n reads CFAR %08h, expected %08h", reg_rdata, 8'h30 + k));
+      #DRIVE_NS;
+      reg_req = 1'b0;
+      settle_reg_port();
+    end
+
     // access at the third edge after each kind of reset, no access in flight
     note("accesses at the third reg_clk edge after resets");
     for (int k = 0; k < 12; k++) begin
@@ -1246,10 +1302,12 @@ module butare_ps_tb;
       end
 
     // rst_n returns every register to its reset value
+    reg_write(ESHIFT, 32'h9);
     pulse_resets(3'b001, 0.0);
     repeat (4) @(posedge reg_clk);
     expect_read(DWELL, 150, "DWELL after rst_n");
     expect_read(CFAR, 32'h40, "CFAR after rst_n");
+    expect_read(ESHIFT, 0, "ESHIFT after rst_n");
     expect_read(CTRL, 0, "CTRL after rst_n");
     for (int u = 0; u < USERS; u++) expect_read(user_code(u), 0, "USER_CODE after rst_n");
     note($sformatf("%0d register accesses", accesses));
