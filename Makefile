@@ -1,0 +1,160 @@
+# Butare-PS flow targets
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# ABC stalls with a long TMPDIR or no terminal type
+export TMPDIR := /tmp
+export TERM ?= xterm
+VARIANT ?= base
+RTL_DIR ?= $(CURDIR)/rtl
+
+BUILD := build/flow/$(VARIANT)
+RESULTS := build/orfs/results/ihp-sg13g2/butare_ps/$(VARIANT)
+LOGS := build/orfs/logs/ihp-sg13g2/butare_ps/$(VARIANT)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  FLOW_VARIANT=$(VARIANT) RTL_DIR=$(RTL_DIR)
+ODB_PYTHON := openroad -python -exit -no_splash
+ODB_TCL := openroad -exit -no_init -no_splash -threads 4
+setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+FLOORPLAN_UTILIZATION ?= $(call setting,FLOORPLAN_UTILIZATION)
+DONT_USE_CELLS = $(shell $(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC_FILES = $(sort $(wildcard sdc/*.sdc))
+FLOORPLAN_FILES = flow/floorplan_size.py flow/scan_swap.py flow/place_macros.py flow/place_pins.py \
+  flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
+
+.PHONY: all synth floorplan global-place place ci-flow ci-checks early check-floorplan picture \
+  report clean FORCE
+all: place
+
+# A stage's .inputs file holds a hash of its input files and settings and is
+# rewritten only when that hash changes, so make's date check follows content.
+# $(1) is the list of files, $(2) the settings.
+define stamp
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { for file in $(1); do echo "$$file"; cat "$$file"; done; echo '$(2)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F) changed"; fi
+endef
+
+# Synthesis reads only some of the settings, so a floorplan or placement
+# setting does not cost a new synthesis.
+SYNTH_SETTINGS = $(shell grep -E '^(export )?(PLATFORM|DESIGN|VERILOG|SDC|SRAM|ADDITIONAL|CORNERS|SYNTH|ABC)' flow/config.mk)
+
+$(BUILD)/synth.inputs: FORCE
+	$(call stamp,$(RTL_FILES),$(RTL_DIR) $(SYNTH_SETTINGS))
+
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.inputs FORCE
+	$(call stamp,$< flow/config.mk $(SDC_FILES) $(FLOORPLAN_FILES),$(FLOORPLAN_UTILIZATION))
+
+$(BUILD)/global_place.inputs: $(BUILD)/floorplan.inputs FORCE
+	$(call stamp,$< flow/global_place_post.tcl,)
+
+$(BUILD)/place.inputs: $(BUILD)/global_place.inputs FORCE
+	$(call stamp,$< flow/resize_pre.tcl flow/place_repair.tcl,)
+
+# synthesis
+synth: $(BUILD)/synth.done
+$(BUILD)/synth.done: $(BUILD)/synth.inputs
+	@echo "== synthesis ($(VARIANT), $(RTL_DIR))"
+	rm -f $(RESULTS)/1_*
+	$(ORFS) do-yosys-canonicalize do-yosys
+	touch $@
+
+# floorplan: constraints, size, ORFS floorplan, scan swap, SRAMs and pins,
+# rows, grid. The constraints are read here, so a change to them costs no
+# new synthesis.
+floorplan: $(BUILD)/floorplan.done
+$(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs $(BUILD)/synth.done
+	@echo "== floorplan ($(VARIANT))"
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
+	cp sdc/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) \
+	  $(ODB_PYTHON) flow/floorplan_size.py $(RESULTS)/1_synth.odb $(BUILD)/floorplan.env $(BUILD)/floorplan.json
+	set -a && . $(BUILD)/floorplan.env && set +a && $(ORFS) do-2_1_floorplan
+	$(ODB_PYTHON) flow/scan_swap.py $(RESULTS)/2_1_floorplan.odb $(BUILD)/scan.odb $(BUILD)/scan.json
+	MACRO_HALO=$(call setting,MACRO_HALO) ROUTING_CHANNEL=$(call setting,ROUTING_CHANNEL) \
+	  $(ODB_PYTHON) flow/place_macros.py $(BUILD)/scan.odb $(BUILD)/macros.odb
+	$(ODB_PYTHON) flow/place_pins.py $(BUILD)/macros.odb $(RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	rm -f $(BUILD)/scan.odb $(BUILD)/macros.odb
+	touch $@
+
+# global placement; the pins are placed already, so the pin placer is skipped
+global-place: $(BUILD)/global_place.done
+$(BUILD)/global_place.done: $(BUILD)/global_place.inputs $(BUILD)/floorplan.done
+	@echo "== global placement ($(VARIANT))"
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io
+	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+	touch $@
+
+# resizing, detailed placement and setup repair
+# ORFS resizes only for slew and load before detailed placement, so setup is
+# repaired here with placement parasitics and the cells legalized again.
+place: $(BUILD)/place.done
+$(BUILD)/place.done: $(BUILD)/place.inputs $(BUILD)/global_place.done
+	@echo "== detailed placement ($(VARIANT))"
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_6_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
+	@echo "== setup repair ($(VARIANT))"
+	INPUT=$(RESULTS)/3_5_place_dp.odb OUTPUT=$(RESULTS)/3_6_place_repair.odb \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" $(ODB_TCL) -log $(LOGS)/3_6_place_repair.log flow/place_repair.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/3_6_place_repair.log; exit 1; }
+	grep '^place_repair:' $(LOGS)/3_6_place_repair.log
+	cp $(RESULTS)/3_6_place_repair.odb $(RESULTS)/3_place.odb
+	touch $@
+
+# flow checks through global placement
+ci-flow: global-place ci-checks
+# Every check runs even after one fails, so that one run reports them all.
+ci-checks: $(BUILD)/global_place.done
+	@echo "== flow checks ($(VARIANT))"
+	failed=""; \
+	BUILD=$(BUILD) ODB=$(RESULTS)/2_floorplan.odb $(ODB_TCL) -log $(BUILD)/grid_check.log flow/grid_check.tcl \
+	  > /dev/null || failed="$$failed grid"; \
+	grep '^grid_check:' $(BUILD)/grid_check.log || tail -20 $(BUILD)/grid_check.log; \
+	for mode in func shift capture bist; do \
+	  MODE=$$mode BUILD=$(BUILD) ODB=$(RESULTS)/3_3_place_gp.odb $(ODB_TCL) -log $(BUILD)/ci_$$mode.log flow/ci_checks.tcl \
+	    > /dev/null || failed="$$failed $$mode"; \
+	  grep '^ci_checks:' $(BUILD)/ci_$$mode.log || tail -20 $(BUILD)/ci_$$mode.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flow checks failed:$$failed"; exit 1; fi
+
+# early sign-off on the placed database
+early: $(BUILD)/place.done
+	@echo "== signoff early ($(VARIANT))"
+	signoff run signoff/butare_ps.toml -j 4 --early $(RESULTS)/3_place.odb --out build/flow/signoff_early
+
+# floorplan targets on the placed database and the flow's settings
+check-floorplan: $(BUILD)/place.done
+	@echo "== floorplan check ($(VARIANT))"
+	$(ODB_PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
+
+# placed timing by mode and unit, and a picture of the placement
+report: $(BUILD)/place.done
+	@echo "== placed timing ($(VARIANT))"
+	for mode in func bist; do \
+	  MODE=$$mode ODB=$(RESULTS)/3_place.odb $(ODB_TCL) -log $(BUILD)/timing_$$mode.log flow/report_timing.tcl > /dev/null; \
+	  grep '^timing:' $(BUILD)/timing_$$mode.log; \
+	done
+
+picture: $(BUILD)/place.done
+	$(ODB_PYTHON) flow/picture.py $(RESULTS)/3_place.odb $(BUILD)/placed.png
+
+clean:
+	rm -rf $(BUILD) build/orfs/*/ihp-sg13g2/butare_ps/$(VARIANT)
+
+FORCE:
+
+# continuous integration: model tests, function checks, flow through
+# placement, early sign-off and the floorplan check
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,60 @@
+# Butare-PS flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = butare_ps
+export DESIGN_NICKNAME = butare_ps
+export FLOW_VARIANT ?= base
+export WORK_HOME ?= $(PROJECT_DIR)/build/orfs
+
+# run settings
+export NUM_CORES = 4
+export OR_SEED = 1
+export SKIP_REPORT_METRICS = 1
+
+# sources
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES = $(RTL_DIR)/butare_pkg.sv \
+  $(filter-out %/butare_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/sdc/func.sdc
+
+# SRAM views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAMS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export CORNERS = slow fast
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIER_SEPARATOR = /
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8680
+
+# floorplan
+# The die and core come from flow/floorplan_size.py after synthesis, through
+# DIE_AREA and CORE_AREA on the command line.
+export FLOORPLAN_UTILIZATION = 0.52
+export MACRO_HALO = 10
+export ROUTING_CHANNEL = 110
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+# Timing-driven placement stays off because scan flops confuse it on this kit.
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/resize_pre.tcl
+
+# fill without decap, which breaks Metal1 spacing here
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,4 @@
+# Butare-PS memory BIST mode
+
+set mode bist
+source sdc/butare_ps.sdc

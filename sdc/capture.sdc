@@ -1,0 +1,4 @@
+# Butare-PS scan capture mode
+
+set mode capture
+source sdc/butare_ps.sdc

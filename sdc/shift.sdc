@@ -1,0 +1,4 @@
+# Butare-PS scan shift mode
+
+set mode shift
+source sdc/butare_ps.sdc
