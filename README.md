@@ -11,7 +11,7 @@ the chip's TAP loads.
 
 ![Placed layout](runs/placed.png)
 
-The placed layout above comes from run P1 (see `runs/`). SRAMs are grey,
+The placed layout above comes from run P2 (see `runs/`). SRAMs are grey,
 the filters and code unit fill the west strip, and the peak detector sits by
 the east report pins.
 
@@ -20,7 +20,40 @@ the east report pins.
 The block is not signed off. It is placed, but has no clock tree, routing
 or GDS yet, and only the function checks of `signoff` have run on it.
 
-@STATUS@
+Figures name the run in `runs/` that gave them. Runs P2 and C1 are of
+commit ebd5b33.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| cells (buffers and ties aside) | about 33,000 | 33,765 mapped (standalone Yosys); 37,024 in the flow | S1, P2 |
+| FILTER_CHIPS | 32 to 64 | 64 (32 would give about 24,500 cells) | S1 |
+| throughput | 2,000 partials per 1,000 cycles | 2,000 | bench workload |
+| utilization at placement | 52% | 52.86% | P2 |
+| die | 1.6:1 | 2,774.88 x 1,751.40 um | P2 |
+| placed setup WNS, slow corner, func | no worse than -0.43 ns | +0.018 ns (TNS 0) | P2 |
+| placed setup WNS, slow corner, bist | no worse than -0.43 ns | +0.041 ns (TNS 0) | P2 |
+| setup and hold closed in all four modes, routed | 0 ns | not run (no clock tree or routing) | |
+| clock insertion and skew | 3.0 ns and 0.6 ns | not run | |
+| static IR per rail | 1.6% at the workload's power | not run | |
+| hold buffers | under 8% of cell area | not run | |
+| bench runs | 12 pass, under 40 s | 12 pass, 25 to 34 s | C1 |
+| mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 17 of 20 | C1 |
+| coverage | 90% of lines and branches | not run in CI yet | |
+
+### What is open
+
+- Scan chains are not stitched, and the clock-gate groups are far from a
+  quarter of the flops each (`signoff/pending`).
+- Clock tree, hold repair, routing, GDS, the hand-off views and a whole
+  sign-off run have not been done. The own scripts for scan shift and BIST
+  netlist simulation, clock skew, hold-buffer area and shift IR are not
+  written yet.
+- The mutant draw over all modules passes with no margin. The scan stagger
+  and test-enable paths survive, because the RTL bench cannot shift scan
+  chains.
+- A dwell-end scan has no deadline bound when users in different phases end
+  a few sample periods apart while others update.
+- The RTL is not frozen.
 
 ## Repository
 
