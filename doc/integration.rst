@@ -203,7 +203,8 @@ Not signed off
   estimated parasitics. The clock tree, routing and extraction are not
   built, and timing is not closed.
 * The scan chains are not stitched, so ``scan_out`` is 0. The shift
-  groups, lockup latches and shift hold are not built or checked.
+  groups are balanced on the synthesized netlist only, and the lockup
+  latches and shift hold are not built or checked.
 * Power and IR drop have not been analysed. The 63 mW figure is an
   estimate.
 * No gate-level, scan netlist or BIST netlist simulation has been run.

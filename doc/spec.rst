@@ -444,12 +444,13 @@ Scan
 After synthesis ``flow/scan_swap.py`` replaces every flop behind a clock
 gate with its scan twin (``sg13g2_dfrbpq_1`` with ``sg13g2_sdfrbpq_1``),
 connects SCE to scan_en and ties SCD low through one tie cell per clock
-gate. The first synthesis has 9,020 flip-flops behind 123 clock gates. The
-23 that are not swapped are the 21 of the test data register and the 2 of
-the stagger counter, so 8,997 flops go into the chains. The chains are
-stitched at placement. That step is not in the flow yet, and until it is,
-``scan_out`` is tied to 0 in the RTL and shift mode has no timed path into
-any register.
+gate. The first synthesis has 9,020 flip-flops behind 123 clock gates, and
+the split of the code unit's ring (see below) brings the clock gates to
+138. The 23 flops that are not swapped are the 21 of the test data register
+and the 2 of the stagger counter, so 8,997 flops go into the chains. The
+chains are stitched at placement. That step is not in the flow yet, and
+until it is, ``scan_out`` is tied to 0 in the RTL and shift mode has no
+timed path into any register.
 
 Chains and groups
 ~~~~~~~~~~~~~~~~~
@@ -465,36 +466,54 @@ of the flops within 2% (2,249 flops, plus or minus 45) and lie in a
 compact region of the core.
 
 A clock gate takes its group from the ``GROUP`` parameter, which the units
-set from the ``GROUP_*`` values in ``butare_pkg``. The current assignment
-is shown below, with the flops of each unit from the synthesis of each unit
-alone:
+set from the ``GROUP_*`` values in ``butare_pkg``. The code unit's ring
+(15 entries of 200 flops) is a third of all flops, so every entry has a
+clock gate of its own (``u_code_unit/g_entry[n].u_gate``), all with the
+same enable as the slot registers. Groups 0 and 1 each take the window
+and filter of one antenna and four ring entries in the west strip. Group 2
+takes the other seven entries with the register file, register port, BIST
+controller and reset synchronizers in the south-west, and group 3 holds the
+east units. The code and offset registers of user 14 are moved to group 1
+to balance it.
+
+The table gives the flops behind the clock gates of each group in the
+flow's synthesis of the RTL at this assignment (``make synth``, then the
+ORFS ``1_synth`` database). Each flop is counted on the clock gate cell
+that drives its CLK pin.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - units
+     - clock gates
      - flops
+     - off a quarter
    * - 0
-     - sample window, delay profile, peak detector
-     - 2,126 + 223 + 1,118 = 3,467
+     - sample window antenna 0 (1,016) and its pin, holding and period
+       registers (78), matched filter antenna 0 (354), ring entries 0 to 3
+       (800)
+     - 2,248
+     - -0.06%
    * - 1
-     - code unit, coherent accumulator, register port and file, BIST,
-       reset synchronizers
-     - 3,074 + 945 + 851 + 27 + 6 = 4,903
+     - sample window antenna 1 (1,016), matched filter antenna 1 (306),
+       ring entries 4 to 7 (800), code unit stage 1 and slot registers
+       (74), code and offset of user 14 (41)
+     - 2,237
+     - -0.54%
    * - 2
-     - matched filter, antenna 0
-     - 354
+     - ring entries 8 to 14 (1,400), the rest of the register file (692),
+       register port (110), BIST controller (27), reset synchronizers (6)
+     - 2,235
+     - -0.63%
    * - 3
-     - matched filter, antenna 1
-     - 354
+     - coherent accumulator (936), delay profile (223), peak detector
+       (1,118)
+     - 2,277
+     - +1.23%
 
-This assignment does not meet the 2% rule and must be rebalanced against
-the flop counts of the placed design. Because the code unit alone holds
-more than a quarter of the flops, a unit-to-group table is not enough. The
-code unit's user ring (3,000 flops behind one gate) and the two sample
-windows (1,024 flops each) need more clock gates so that their flops can
-be shared among groups.
+The largest and smallest groups differ by 42 flops. Group 3 cannot be
+made smaller without taking flops from the west strip into the east
+group.
 
 Chain rules
 ~~~~~~~~~~~

@@ -31,15 +31,22 @@ package butare_pkg;
   localparam int FILTER_LATENCY = 3;
 
   // scan shift groups of the clock gates
+  // Each group must hold a quarter of the scanned flops within 2%. The code
+  // ring alone holds a third of them, so its entries are spread over groups
+  // 0 to 2, and the last user's code and offset registers even out group 1.
   localparam int GROUP_WINDOW = 0;
+  localparam int GROUP_WINDOW_A0 = 0;
+  localparam int GROUP_WINDOW_A1 = 1;
+  localparam int GROUP_FILTER0 = 0;
+  localparam int GROUP_FILTER1 = 1;
   localparam int GROUP_CODE = 1;
-  localparam int GROUP_FILTER0 = 2;
-  localparam int GROUP_FILTER1 = 3;
-  localparam int GROUP_ACC = 1;
-  localparam int GROUP_PROFILE = 0;
-  localparam int GROUP_PEAK = 0;
-  localparam int GROUP_REG = 1;
-  localparam int GROUP_BIST = 1;
+  localparam int GROUP_CODE_ENTRY [USERS] = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 2};
+  localparam int GROUP_ACC = 3;
+  localparam int GROUP_PROFILE = 3;
+  localparam int GROUP_PEAK = 3;
+  localparam int GROUP_REG = 2;
+  localparam int GROUP_REG_LAST_USER = 1;
+  localparam int GROUP_BIST = 2;
 
   // one slot of the data path: what every unit needs to know of the user in this cycle
   typedef struct packed {

@@ -41,6 +41,7 @@ module code_unit
   logic                        free_clk;
   logic                        issue_clk;
   logic                        slot_clk;
+  logic [USERS-1:0]            entry_clk;
 
   logic [USERS-1:0]            user_select;
   logic [HALF_CHIP_BITS-1:0]   offset;
@@ -63,6 +64,7 @@ module code_unit
   logic [CODE_NUMBER_BITS-1:0] s1_code_number;
 
   user_state_t [USERS-1:0]     ring;
+  user_state_t [USERS-1:0]     ring_next;
   user_state_t                 head;
   user_state_t                 processed;
   logic [24:0]                 x_start;
@@ -211,9 +213,27 @@ module code_unit
     processed.length = length;
   end
 
-  // rotate the ring and register the slot
+  // rotate the ring
+  // Every entry has a gate of its own, all with the same enable, because the
+  // ring is too large for one scan shift group.
+  assign ring_next = {ring[0], ring[USERS-1:2], processed};
+
+  for (genvar entry = 0; entry < USERS; entry++) begin : g_entry
+    clock_gate #(.GROUP(GROUP_CODE_ENTRY[entry])) u_gate (
+      .clk       (clk),
+      .enable    (s1_issue),
+      .scan_en   (scan_en),
+      .scan_phase(scan_phase),
+      .gclk      (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      ring[entry] <= ring_next[entry];
+    end
+  end
+
+  // register the slot
   always_ff @(posedge slot_clk) begin
-    ring <= {ring[0], ring[USERS-1:2], processed};
     slot_user_q <= s1_user;
     slot_delay <= delay;
     slot_first <= s1_phase < SYMBOL_BITS'(SEGMENT_HALF_CHIPS);

@@ -142,7 +142,7 @@ module reg_file
     logic [CODE_NUMBER_BITS-1:0] code;
     logic [HALF_CHIP_BITS-1:0]   offset;
 
-    clock_gate #(.GROUP(GROUP_REG)) u_code_gate (
+    clock_gate #(.GROUP(user == USERS - 1 ? GROUP_REG_LAST_USER : GROUP_REG)) u_code_gate (
       .clk       (clk),
       .enable    (code_write[user] | in_reset),
       .scan_en   (scan_en),
@@ -158,7 +158,7 @@ module reg_file
       end
     end
 
-    clock_gate #(.GROUP(GROUP_REG)) u_offset_gate (
+    clock_gate #(.GROUP(user == USERS - 1 ? GROUP_REG_LAST_USER : GROUP_REG)) u_offset_gate (
       .clk       (clk),
       .enable    (offset_write[user] | in_reset),
       .scan_en   (scan_en),

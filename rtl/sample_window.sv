@@ -73,7 +73,7 @@ module sample_window
     .gclk      (take_clk)
   );
 
-  clock_gate #(.GROUP(GROUP_WINDOW)) u_gate_a0 (
+  clock_gate #(.GROUP(GROUP_WINDOW_A0)) u_gate_a0 (
     .clk       (clk),
     .enable    (window_shift),
     .scan_en   (scan_en),
@@ -81,7 +81,7 @@ module sample_window
     .gclk      (a0_clk)
   );
 
-  clock_gate #(.GROUP(GROUP_WINDOW)) u_gate_a1 (
+  clock_gate #(.GROUP(GROUP_WINDOW_A1)) u_gate_a1 (
     .clk       (clk),
     .enable    (window_shift),
     .scan_en   (scan_en),
