@@ -412,9 +412,8 @@ behind a gate that is always enabled, such as the slot counter parked on
 15, need nothing more.
 
 The test data register has a reset of its own. tdr_trst_n clears it at
-once, and the release passes two tdr_tck flops. The raw tdr_trst_n is ANDed
-back in after them. This changes nothing in silicon, but it clears the
-register in a simulation that starts with tdr_trst_n low and tdr_tck
+once through the asynchronous clear of two tdr_tck flops, and the release
+passes both of them, so the register is cleared even while tdr_tck is
 stopped. The update stage (test_mode and bist_run) falls to 0 with the
 reset, which takes the block out of test mode.
 

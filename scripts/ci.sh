@@ -28,7 +28,7 @@ step() {
 
 # start the bench checks beside the flow, which runs longest
 (
-  signoff run signoff/butare_ps.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_function \
+  signoff run signoff/butare_ps.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_function \
     > build/ci/signoff_function.log 2>&1
   echo $? > build/ci/signoff_function.status
 ) &
@@ -41,11 +41,13 @@ step signoff_early make early
 step floorplan_check make check-floorplan
 
 # collect the bench checks
-echo "== signoff lock, design, bench, mutants"
+echo "== signoff lock, design, bench, coverage, mutants"
 wait $function_job
 status=$(cat build/ci/signoff_function.status 2>/dev/null || echo 1)
 grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)' build/ci/signoff_function.log | sed 's/^/   /'
-if [ "$status" = 0 ] && grep -q '^SIGNOFF PARTIAL' build/ci/signoff_function.log && ! grep -q '^FAIL' build/ci/signoff_function.log; then
+# Require a passed coverage line too, so a run that leaves coverage out fails.
+if [ "$status" = 0 ] && grep -q '^SIGNOFF PARTIAL' build/ci/signoff_function.log && ! grep -q '^FAIL' build/ci/signoff_function.log \
+    && grep -Eq '^PASS +coverage ' build/ci/signoff_function.log; then
   passed=$((passed + 1))
 else
   failed=$((failed + 1))

@@ -796,6 +796,29 @@ module butare_ps_tb;
     repeat (4) @(posedge reg_clk);
   endtask
 
+  // rst_n in each cycle of a sample period, then words at clk edges 3, 4 and 5
+  // The reset clears the slot counter, so the first word is taken at once,
+  // the second waits in the holding register and the third is dropped.
+  task automatic run_reset_mid_period();
+    for (int k = 0; k < 16; k++) begin
+      @(posedge clk);
+      present({1'b0, 16'h0});
+      repeat (k) @(posedge clk);
+      pulse(0, DRIVE_NS + 2.0, 60.0);
+      repeat (2) @(posedge clk);
+      present({1'b1, 16'h1111});
+      present({1'b0, 16'h2222});
+      present({1'b1, 16'h3333});
+      repeat (40) @(posedge clk);
+      expect_read(SMP_DROPS, 1, $sformatf("words after rst_n %0d cycles into a period", k));
+      expect_read(HALF_CHIP, 32'h8000_0001, $sformatf("words after rst_n %0d cycles into a period", k));
+      expect_read(FRAME_ERRORS, 0, $sformatf("words after rst_n %0d cycles into a period", k));
+    end
+    @(posedge clk);
+    pulse(0, DRIVE_NS, 60.0);
+    repeat (4) @(posedge reg_clk);
+  endtask
+
   // enable written in each of the cycles around a frame boundary
   localparam int TRIAL_SHIFT = -6;
   int trial_user [0:2] = '{0, 7, 14};
@@ -1168,16 +1191,70 @@ module butare_ps_tb;
     reg_read(BIST, data);
     if ((data & 32'h0002_0FFF) !== 0) fail($sformatf("BIST register %08h after bist_run falls", data));
 
+    // count two words, so that test mode has a state to keep
+    @(posedge clk);
+    present({1'b1, 16'h0});
+    repeat (14) @(posedge clk);
+    present({1'b0, 16'h0});
+    repeat (40) @(posedge clk);
+    expect_read(HALF_CHIP, 32'h8000_0001, "HALF_CHIP before test mode");
+
     // test_mode set, then cleared by tdr_trst_n; capture at the third tck edge
     note("test_mode set and cleared by tdr_trst_n");
     dr_scan(15'b01, captured);
     dr_scan(15'b01, captured);
     if (captured[1:0] !== 2'b01) fail($sformatf("test_mode does not read back: %015b", captured));
+
+    // Both roots carry the idle scan_clk now, so neither the words nor the
+    // request may reach a register.
+    note("samples and a register request during test mode");
+    fork
+      for (int i = 0; i < 4; i++) begin
+        repeat (14) @(posedge clk);
+        present({1'b0, 16'h0});
+      end
+      begin
+        @(posedge reg_clk);
+        #DRIVE_NS;
+        reg_addr = ID;
+        reg_we = 1'b0;
+        reg_req = 1'b1;
+        repeat (30) begin
+          @(negedge reg_clk);
+          if (reg_ack !== 1'b0) fail("reg_ack rose during test mode");
+        end
+        reg_req = 1'b0;
+      end
+    join
+    repeat (20) @(posedge clk);
+
     @(negedge tdr_tck);
     pulse(2, 3.0, 40.0);
     @(posedge tdr_tck);
     dr_scan(15'b00, captured);
     if (captured[1:0] !== 2'b00) fail($sformatf("tdr_trst_n leaves %015b", captured));
+    repeat (4) @(posedge reg_clk);
+    expect_read(HALF_CHIP, 32'h8000_0001, "HALF_CHIP after words during test mode");
+    expect_read(SMP_DROPS, 0, "SMP_DROPS after words during test mode");
+
+    // The release passes two tck flops, so shifts at the first two edges
+    // after tdr_trst_n are lost and the one at the third enters bit 14.
+    note("shift from the first tck edge after tdr_trst_n");
+    @(negedge tdr_tck);
+    pulse(2, 3.0, 40.0);
+    #DRIVE_NS;
+    tdr_sel = 1'b1;
+    tdr_shift = 1'b1;
+    tdr_tdi = 1'b1;
+    for (int edge_number = 1; edge_number <= 17; edge_number++) begin
+      @(posedge tdr_tck);
+      #DRIVE_NS;
+      if (edge_number == 3) tdr_tdi = 1'b0;
+      if (edge_number >= 16 && tdr_tdo !== 1'(edge_number == 17))
+        fail($sformatf("tdo %b after tck edge %0d; only the shift at the third edge may arrive", tdr_tdo,
+                       edge_number));
+    end
+    tdr_shift = 1'b0;
     tdr_sel = 1'b0;
     tck_running = 1'b0;
 
@@ -1347,6 +1424,7 @@ module butare_ps_tb;
       "boundary": run_trials();
       "resets": begin
         run_first_edges();
+        run_reset_mid_period();
         run_stream();
       end
       "bist": run_bist();
