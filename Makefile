@@ -23,13 +23,18 @@ setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 FLOORPLAN_UTILIZATION ?= $(call setting,FLOORPLAN_UTILIZATION)
 DONT_USE_CELLS = $(shell $(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')
 
+# Stages from the clock tree on run with more threads, pinned so that they repeat.
+ROUTE_CORES ?= 8
+ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES)
+CTS_FILES = flow/cts_post.tcl $(SDC_FILES)
+
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC_FILES = $(sort $(wildcard sdc/*.sdc))
 FLOORPLAN_FILES = flow/floorplan_size.py flow/scan_swap.py flow/place_macros.py flow/place_pins.py \
   flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 
-.PHONY: all synth floorplan global-place place ci-flow ci-checks early check-floorplan picture \
-  report clean FORCE
+.PHONY: all synth floorplan global-place place cts global-route route final gds views signoff ci-flow ci-checks \
+  early check-floorplan picture report clean FORCE
 all: place
 
 # A stage's .inputs file holds a hash of its input files and settings and is
@@ -52,10 +57,22 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.inputs FORCE
 	$(call stamp,$< flow/config.mk $(SDC_FILES) $(FLOORPLAN_FILES),$(FLOORPLAN_UTILIZATION))
 
 $(BUILD)/global_place.inputs: $(BUILD)/floorplan.inputs FORCE
-	$(call stamp,$< flow/global_place_post.tcl,)
+	$(call stamp,$< flow/global_place_post.tcl flow/scan_stitch.py,)
 
 $(BUILD)/place.inputs: $(BUILD)/global_place.inputs FORCE
 	$(call stamp,$< flow/resize_pre.tcl flow/place_repair.tcl,)
+
+$(BUILD)/cts.inputs: $(BUILD)/place.inputs FORCE
+	$(call stamp,$< $(CTS_FILES),$(ROUTE_CORES))
+
+$(BUILD)/global_route.inputs: $(BUILD)/cts.inputs FORCE
+	$(call stamp,$< flow/fastroute.tcl,)
+
+$(BUILD)/route.inputs: $(BUILD)/global_route.inputs FORCE
+	$(call stamp,$<,)
+
+$(BUILD)/final.inputs: $(BUILD)/route.inputs FORCE
+	$(call stamp,$<,)
 
 # synthesis
 synth: $(BUILD)/synth.done
@@ -78,7 +95,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs $(BUILD)/synth.done
 	  $(ODB_PYTHON) flow/floorplan_size.py $(RESULTS)/1_synth.odb $(BUILD)/floorplan.env $(BUILD)/floorplan.json
 	set -a && . $(BUILD)/floorplan.env && set +a && $(ORFS) do-2_1_floorplan
 	$(ODB_PYTHON) flow/scan_swap.py $(RESULTS)/2_1_floorplan.odb $(BUILD)/scan.odb $(BUILD)/scan.json
-	MACRO_HALO=$(call setting,MACRO_HALO) ROUTING_CHANNEL=$(call setting,ROUTING_CHANNEL) \
+	MACRO_HALO=$(call setting,MACRO_HALO) ROUTING_CHANNEL=$(call setting,ROUTING_CHANNEL) MACRO_GAP=$(call setting,MACRO_GAP) \
 	  $(ODB_PYTHON) flow/place_macros.py $(BUILD)/scan.odb $(BUILD)/macros.odb
 	$(ODB_PYTHON) flow/place_pins.py $(BUILD)/macros.odb $(RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -86,6 +103,8 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs $(BUILD)/synth.done
 	touch $@
 
 # global placement; the pins are placed already, so the pin placer is skipped
+# The chains are stitched on the globally placed cells, ahead of resizing, so
+# that repair_design buffers the new nets and legalization places the latches.
 global-place: $(BUILD)/global_place.done
 $(BUILD)/global_place.done: $(BUILD)/global_place.inputs $(BUILD)/floorplan.done
 	@echo "== global placement ($(VARIANT))"
@@ -93,6 +112,9 @@ $(BUILD)/global_place.done: $(BUILD)/global_place.inputs $(BUILD)/floorplan.done
 	$(ORFS) do-3_1_place_gp_skip_io
 	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
 	$(ORFS) do-3_3_place_gp
+	@echo "== scan stitching ($(VARIANT))"
+	$(ODB_PYTHON) flow/scan_stitch.py $(RESULTS)/3_3_place_gp.odb $(BUILD)/stitched.odb $(BUILD)/scan_chains.json
+	mv $(BUILD)/stitched.odb $(RESULTS)/3_3_place_gp.odb
 	touch $@
 
 # resizing, detailed placement and setup repair
@@ -110,6 +132,72 @@ $(BUILD)/place.done: $(BUILD)/place.inputs $(BUILD)/global_place.done
 	grep '^place_repair:' $(LOGS)/3_6_place_repair.log
 	cp $(RESULTS)/3_6_place_repair.odb $(RESULTS)/3_place.odb
 	touch $@
+
+# clock tree, with timing repair at both corners in the hook
+cts: $(BUILD)/cts.done
+$(BUILD)/cts.done: $(BUILD)/cts.inputs $(BUILD)/place.done
+	@echo "== clock tree ($(VARIANT))"
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS_ROUTE) do-4_1_cts do-4_cts
+	touch $@
+
+# global routing with repair at global-route parasitics and antenna repair
+global-route: $(BUILD)/global_route.done
+$(BUILD)/global_route.done: $(BUILD)/global_route.inputs $(BUILD)/cts.done
+	@echo "== global route ($(VARIANT))"
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS_ROUTE) do-5_1_grt
+	touch $@
+
+# detailed routing and fill cells
+route: $(BUILD)/route.done
+$(BUILD)/route.done: $(BUILD)/route.inputs $(BUILD)/global_route.done
+	@echo "== detailed route ($(VARIANT))"
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# metal fill, final database, extraction and GDS
+final: $(BUILD)/final.done
+$(BUILD)/final.done: $(BUILD)/final.inputs $(BUILD)/route.done
+	@echo "== final ($(VARIANT))"
+	rm -f $(RESULTS)/6_*
+	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_ROUTE) do-gds
+	touch $@
+gds: final
+
+# hand-off views: GDS, LEF, Liberty and SDC by corner and mode, netlist, SPEF
+VIEWS := build/views/$(VARIANT)
+views: $(BUILD)/final.done
+	@echo "== hand-off views ($(VARIANT))"
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/butare_ps.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/butare_ps.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/butare_ps.spef
+	VIEW=lef CORNER=typ ODB=$(RESULTS)/6_final.odb OUT=$(VIEWS)/butare_ps.lef \
+	  $(ODB_TCL) -log $(VIEWS)/lef.log flow/write_views.tcl > /dev/null
+	for corner in slow fast typ; do \
+	  VIEW=lib CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(VIEWS)/butare_ps_$$corner.lib \
+	    $(ODB_TCL) -log $(VIEWS)/lib_$$corner.log flow/write_views.tcl > /dev/null; \
+	done
+	for mode in func shift capture bist; do \
+	  VIEW=sdc CORNER=slow MODE=$$mode ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(VIEWS)/butare_ps_$$mode.sdc \
+	    $(ODB_TCL) -log $(VIEWS)/sdc_$$mode.log flow/write_views.tcl > /dev/null; \
+	done
+	ls -l $(VIEWS)
+
+# whole sign-off: the block to GDS, the views, every check of the sign-off
+# command in every mode and corner, then the project's own checks. Both
+# parts run even when the first fails.
+signoff: views
+	@echo "== signoff ($(VARIANT))"
+	status=0; \
+	signoff run signoff/butare_ps.toml -j 8 -D variant=$(VARIANT) --out build/signoff/$(VARIANT) \
+	  > build/signoff_$(VARIANT).log 2>&1 || status=1; \
+	grep -E '^(FAIL|OPEN|ERROR|SIGNOFF)' build/signoff_$(VARIANT).log; \
+	VARIANT=$(VARIANT) scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # flow checks through global placement
 ci-flow: global-place ci-checks
@@ -136,6 +224,7 @@ early: $(BUILD)/place.done
 check-floorplan: $(BUILD)/place.done
 	@echo "== floorplan check ($(VARIANT))"
 	$(ODB_PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
+	$(ODB_PYTHON) scripts/check_scan.py $(RESULTS)/3_place.odb $(BUILD)/scan_check.json
 
 # placed timing by mode and unit, and a picture of the placement
 report: $(BUILD)/place.done

@@ -30,21 +30,9 @@ foreach line [split $sdc_log "\n"] {
 }
 
 # unconstrained endpoints, unclocked registers, loops
-# Until the chains are stitched, shift mode has no path into any register
-# (SCE selects SCD, which is tied low), so its endpoints are only counted.
 sta::redirect_string_begin
-if {$mode eq "shift"} {
-  check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
-} else {
-  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-}
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_log [string trim [sta::redirect_string_end]]
-if {$mode eq "shift"} {
-  sta::redirect_string_begin
-  check_setup -unconstrained_endpoints
-  set unstitched [string trim [sta::redirect_string_end]]
-  puts "ci_checks: note shift mode before stitching: $unstitched"
-}
 if {$setup_log ne ""} {
   foreach line [lrange [split $setup_log "\n"] 0 20] {
     fail "check_setup: $line"

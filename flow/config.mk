@@ -42,11 +42,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 8680
 export FLOORPLAN_UTILIZATION = 0.52
 export MACRO_HALO = 10
 export ROUTING_CHANNEL = 110
+export MACRO_GAP = 60
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/supply_pins.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/make_tracks.tcl
 
 # placement
 # Timing-driven placement stays off because scan flops confuse it on this kit.
@@ -55,6 +57,22 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/resize_pre.tcl
+
+# clock tree
+# Liberty's fanout limit of 8 binds the tree too. Timing is repaired in the
+# hook after the constraints are read again with the tree built.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export BUTARE_SDC = $(PROJECT_DIR)/sdc/func.sdc
+
+# timing repair at both corners
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+
+# routing
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 # fill without decap, which breaks Metal1 spacing here
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -64,6 +64,7 @@ def main():
     core = block.getCoreArea()
     halo = round(float(os.environ.get("MACRO_HALO", "10")) * dbu)
     channel = round(float(os.environ.get("ROUTING_CHANNEL", "110")) * dbu)
+    gap = round(float(os.environ.get("MACRO_GAP", "60")) * dbu)
     site = round(SITE_WIDTH * dbu)
 
     acc, profile = find_macros(block)
@@ -72,13 +73,16 @@ def main():
     acc_width, acc_height = acc_master.getWidth(), acc_master.getHeight()
     profile_width, profile_height = profile_master.getWidth(), profile_master.getHeight()
 
-    # columns from the east edge, on the site grid, with two halos between neighbours
+    # columns from the east edge, on the site grid
+    # The gaps between neighbours in a row are the only way from the
+    # channels into the central band short of the west strip, so they are
+    # wider than two halos.
     def snap_down(x):
         return core.xMin() + (x - core.xMin()) // site * site
 
     profile_x = snap_down(core.xMax() - profile_width)
-    middle_x = snap_down(profile_x - 2 * halo - acc_width)
-    west_x = snap_down(middle_x - 2 * halo - acc_width)
+    middle_x = snap_down(profile_x - gap - acc_width)
+    west_x = snap_down(middle_x - gap - acc_width)
 
     # rows: each pair faces its channel, the outer rows are flush with the core
     north_top = core.yMax()

@@ -36,7 +36,16 @@ set_case_analysis [expr {$functional ? 0 : 1}] $tdr_test_mode
 set_case_analysis [expr {$mode eq "bist" ? 1 : 0}] $tdr_bist_run
 
 # scan_en is held by the tester for the whole of each mode
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# In shift the enable is held at the scan flops' and clock gates' SCE pins,
+# not at the port. The timer models the clock gate as CLK and GATE and does
+# not read SCE, so scan_en at 1 on the port would stop every gated clock and
+# leave the chains untimed. Each gated clock is then timed on every scan
+# edge, which is as strict as the stagger that clocks a group every fourth.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_pins -hierarchical */SCE]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -101,6 +110,16 @@ if {$functional} {
   # tester's tck budget like the test data register inputs.
   set_input_delay {*}$tck_io -max 8.0 [get_ports scan_clk]
   set_input_delay {*}$tck_io -min 0.0 [get_ports scan_clk]
+
+  # scan_in and scan_out carry chain data only in the test modes. Here the
+  # chain ends are idle tester pins, so they are bounded to one clk period
+  # like the other asynchronous inputs instead of taking a budget against clk.
+  set_input_delay {*}$core_io 0.0 [get_ports scan_in*]
+  set_output_delay {*}$core_io 0.0 [get_ports scan_out*]
+  set_max_delay 8.68 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_max_delay 8.68 -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -to [get_ports scan_out*]
 } else {
   # every other port is applied and observed on the scan clock
   set scan_io [at_mean_arrival scan_clk]

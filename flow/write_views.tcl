@@ -1,0 +1,43 @@
+# Hand-off views
+
+# One session for each view and corner: with several corners loaded, a
+# timing model takes the slow corner's clock-to-output at the fast one too.
+set view $::env(VIEW)
+set corner $::env(CORNER)
+set out $::env(OUT)
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
+set sram_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$corner_lib.lib
+read_liberty $srams/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_lib.lib
+read_liberty $srams/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_lib.lib
+read_db $::env(ODB)
+
+switch $view {
+  lef {
+    # abstract with every layer up to the grid's shown as obstruction
+    write_abstract_lef -bloat_occupied_layers $out
+  }
+  lib {
+    # timing model from the extracted netlist in functional mode
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    source sdc/func.sdc
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name butare_ps_$corner -cell_name butare_ps $out
+  }
+  sdc {
+    # constraints of one mode with the port budgets resolved against the tree
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    source sdc/$::env(MODE).sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $out
+  }
+  default {
+    error "write_views: unknown view $view"
+  }
+}
+puts "write_views: wrote $out"
