@@ -33,7 +33,7 @@ SDC_FILES = $(sort $(wildcard sdc/*.sdc))
 FLOORPLAN_FILES = flow/floorplan_size.py flow/scan_swap.py flow/place_macros.py flow/place_pins.py \
   flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 
-.PHONY: all synth floorplan global-place place cts global-route route final gds views signoff ci-flow ci-checks \
+.PHONY: all synth floorplan global-place place cts global-route route eco final gds views signoff ci-flow ci-checks \
   early check-floorplan picture report clean FORCE
 all: place
 
@@ -71,7 +71,10 @@ $(BUILD)/global_route.inputs: $(BUILD)/cts.inputs FORCE
 $(BUILD)/route.inputs: $(BUILD)/global_route.inputs FORCE
 	$(call stamp,$<,)
 
-$(BUILD)/final.inputs: $(BUILD)/route.inputs FORCE
+$(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
+	$(call stamp,$< flow/route_eco.tcl,)
+
+$(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
 	$(call stamp,$<,)
 
 # synthesis
@@ -149,17 +152,32 @@ $(BUILD)/global_route.done: $(BUILD)/global_route.inputs $(BUILD)/cts.done
 	$(ORFS_ROUTE) do-5_1_grt
 	touch $@
 
-# detailed routing and fill cells
+# detailed routing
 route: $(BUILD)/route.done
 $(BUILD)/route.done: $(BUILD)/route.inputs $(BUILD)/global_route.done
 	@echo "== detailed route ($(VARIANT))"
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
-	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb
+	touch $@
+
+# repair on extracted wires, rerouting what it changed, then fill cells
+eco: $(BUILD)/eco.done
+$(BUILD)/eco.done: $(BUILD)/eco.inputs $(BUILD)/route.done
+	@echo "== routed repair ($(VARIANT))"
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	INPUT=$(RESULTS)/5_2_route_unrepaired.odb OUTPUT=$(RESULTS)/5_2_route.odb REPORT_DIR=$(BUILD) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" FASTROUTE_TCL=flow/fastroute.tcl \
+	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
+	  openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) -log $(LOGS)/5_2_route_eco.log flow/route_eco.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/5_2_route_eco.log; exit 1; }
+	grep '^route_eco:' $(LOGS)/5_2_route_eco.log
+	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # metal fill, final database, extraction and GDS
 final: $(BUILD)/final.done
-$(BUILD)/final.done: $(BUILD)/final.inputs $(BUILD)/route.done
+$(BUILD)/final.done: $(BUILD)/final.inputs $(BUILD)/eco.done
 	@echo "== final ($(VARIANT))"
 	rm -f $(RESULTS)/6_*
 	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -4,8 +4,48 @@
 # count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 source $::env(BUTARE_SDC)
+
+# free scan_en, so that the shift paths from Q to SCD get hold repair too
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# delay the register port's root to match the core root below the muxes
+# In the test modes both roots carry scan_clk, and the register port's few
+# flops sit on a tree some 3 ns shorter than the core's, which breaks hold
+# and port skew between them. Delay cells at the mux output close most of
+# the gap, then buffers take the rest.
+proc tree_latency {clock mux_pin} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set corner [lindex [lsort [dict keys [lindex [dict values [dict get $all $clock]] 0]]] end]
+  set times {}
+  dict for {pin corners} [dict get $all $clock] {
+    lappend times [dict get $corners $corner]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set vertex [lindex [[get_pins $mux_pin] vertices] 0]
+  set root [dict get [::clock_arrival::edges $vertex rise max] [list $clock $corner rise]]
+  return [expr {1e9 * ($mean - $root)}]
+}
+
+set core_mux u_test_ctrl/u_clk_mux/u_cell/X
+set port_mux u_test_ctrl/u_reg_clk_mux/u_cell/X
+set port_net [get_nets -of_objects [get_pins $port_mux]]
+set location [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $port_mux]]] getLocation]
+set inserted 0
+foreach {cell step} {sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_4 0.08} {
+  for {set round 0} {$round < 12} {incr round} {
+    set gap [expr {[tree_latency clk $core_mux] - [tree_latency reg_clk $port_mux]}]
+    if {$gap < $step} break
+    set name port_clk_delay_$inserted
+    insert_buffer -net $port_net -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+    incr inserted
+    estimate_parasitics -placement
+  }
+}
+set gap [expr {[tree_latency clk $core_mux] - [tree_latency reg_clk $port_mux]}]
+puts "cts_post: $inserted cells on the register port's root, trees now [format %.3f $gap] ns apart"
 
 # repair func, then bist
 # bist differs from func only in bist_run, so its case analysis is switched

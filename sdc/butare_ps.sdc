@@ -112,14 +112,13 @@ if {$functional} {
   set_input_delay {*}$tck_io -min 0.0 [get_ports scan_clk]
 
   # scan_in and scan_out carry chain data only in the test modes. Here the
-  # chain ends are idle tester pins, so they are bounded to one clk period
-  # like the other asynchronous inputs instead of taking a budget against clk.
+  # chain ends are idle tester pins with no delay outside the block, and
+  # the output is bounded to one clk period instead of a budget against clk.
+  # The zero input delay keeps hold on the chain ends, so the flow repairs
+  # them as shift will need.
   set_input_delay {*}$core_io 0.0 [get_ports scan_in*]
   set_output_delay {*}$core_io 0.0 [get_ports scan_out*]
-  set_max_delay 8.68 -ignore_clock_latency -from [get_ports scan_in*]
-  set_false_path -hold -from [get_ports scan_in*]
   set_max_delay 8.68 -ignore_clock_latency -to [get_ports scan_out*]
-  set_false_path -hold -to [get_ports scan_out*]
 } else {
   # every other port is applied and observed on the scan clock
   set scan_io [at_mean_arrival scan_clk]

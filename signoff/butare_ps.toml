@@ -40,12 +40,35 @@ name = "scan_clk"
 modes = ["func", "bist"]
 input_ns = [0.0, 8.0]
 
+# lockup latches where a chain passes from the port_clk root to core_clk
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the chain's data half a scan cycle where the two clock roots' insertion delays differ"
+
+# register port bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+  "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "addresses are byte addresses of 32-bit registers, so bits 1:0 are ignored, and no writable register has bits above 23"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after synthesis and stitched into chains at placement"
+
+# A chain that holds the register port's reg_clk flops ends on one of them,
+# so in the functional modes its scan_out shows a reg_clk register on a port
+# timed against clk. The tester reads scan_out only in the test modes.
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.access_wdata", "u_reg_port.access_addr", "u_reg_port.access_write"]
+to = ["scan_out*"]
+modes = ["func", "bist"]
+reason = "scan_out is observed only in shift and capture, where both clock roots carry scan_clk"
 
 # register port handshake
 [[crossing]]
@@ -60,15 +83,12 @@ reason = "four-phase acknowledge from the clk half, held until the request falls
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port/held_*", "u_reg_port/rdata_hold"]
+from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write", "u_reg_port/rdata_hold"]
 reason = "address, write flag and data are held while the request is up, and read data while the acknowledge is up"
 
-# memory BIST start and status
-[[crossing]]
-scheme = "synchroniser"
-from = ["bist_run"]
-reason = "BIST start from the test data register's update stage"
-
+# memory BIST status
+# bist_run, the BIST start from the test data register, is held by case
+# analysis in every mode, so it makes no crossing to list.
 [[crossing]]
 scheme = "synchroniser"
 from = ["bist_done"]
@@ -76,14 +96,14 @@ reason = "BIST done into the test data register"
 
 [[crossing]]
 scheme = "static"
-from = ["bist_fail"]
+from = ["u_acc.u_acc_a*_b*.bist_fail", "u_profile.u_prof_b*.bist_fail"]
 reason = "fail bits are stable from before done rises until the next run, and are captured only after done is seen"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n", "tdr_trst_n"]
-modes = ["func"]
+modes = ["func", "bist"]
 reason = "each domain releases its reset through a two-flop synchronizer"
 
 [[crossing]]
@@ -91,3 +111,16 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, so the tester drives the registers' resets directly"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "mbist"
+text = ["default: begin"]
+reason = "the March state is only ever loaded with the six codes of state_t and reset sets IDLE, so no input leads to codes 6 and 7"
+
+# power
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
