@@ -26,7 +26,7 @@ DONT_USE_CELLS = $(shell $(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELL
 # Stages from the clock tree on run with more threads, pinned so that they repeat.
 ROUTE_CORES ?= 8
 ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES)
-CTS_FILES = flow/cts_post.tcl $(SDC_FILES)
+CTS_FILES = flow/cts_trunk.tcl flow/cts_sram.tcl flow/cts_post.tcl flow/set_rc.tcl $(SDC_FILES)
 
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC_FILES = $(sort $(wildcard sdc/*.sdc))
@@ -72,7 +72,7 @@ $(BUILD)/route.inputs: $(BUILD)/global_route.inputs FORCE
 	$(call stamp,$<,)
 
 $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
-	$(call stamp,$< flow/route_eco.tcl,)
+	$(call stamp,$< flow/route_eco.tcl flow/extract.tcl,)
 
 $(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
 	$(call stamp,$<,)
@@ -166,7 +166,9 @@ eco: $(BUILD)/eco.done
 $(BUILD)/eco.done: $(BUILD)/eco.inputs $(BUILD)/route.done
 	@echo "== routed repair ($(VARIANT))"
 	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
-	INPUT=$(RESULTS)/5_2_route_unrepaired.odb OUTPUT=$(RESULTS)/5_2_route.odb REPORT_DIR=$(BUILD) \
+	INPUT=$(RESULTS)/5_2_route_unrepaired.odb OUTPUT=$(BUILD)/route_unrepaired.spef \
+	  $(ODB_TCL) -log $(LOGS)/5_2_route_extract.log flow/extract.tcl > /dev/null
+	INPUT=$(RESULTS)/5_2_route_unrepaired.odb OUTPUT=$(RESULTS)/5_2_route.odb SPEF=$(BUILD)/route_unrepaired.spef REPORT_DIR=$(BUILD) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" FASTROUTE_TCL=flow/fastroute.tcl \
 	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
 	  openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) -log $(LOGS)/5_2_route_eco.log flow/route_eco.tcl > /dev/null \

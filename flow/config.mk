@@ -59,13 +59,19 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/resize_pre.tcl
 
 # clock tree
-# Liberty's fanout limit of 8 binds the tree too. Timing is repaired in the
-# hook after the constraints are read again with the tree built.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The trunk from the northwest corner is placed by the PRE hook, and the tree
+# builder builds the leaves of the gated nets that it lists. Liberty's fanout
+# limit of 8 binds the tree too. Timing is repaired in the POST hook after
+# the constraints are read again with the tree built.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_trunk.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -distance_between_buffers 300 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export BUTARE_SDC = $(PROJECT_DIR)/sdc/func.sdc
+
+# estimates with clock wires on Metal4 and Metal5
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/set_rc.tcl
 
 # timing repair at both corners
 export SETUP_SLACK_MARGIN = 0.05

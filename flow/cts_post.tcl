@@ -1,5 +1,8 @@
 # Timing repair after the clock tree
 
+# pad the tree's taps to one latency and set the SRAM clocks early
+source flow/cts_sram.tcl
+
 # Read the constraints again with the tree built, so that the port budgets
 # count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -28,14 +31,25 @@ proc tree_latency {clock mux_pin} {
   return [expr {1e9 * ($mean - $root)}]
 }
 
+# scan_clk's own wire to each mux, which the test modes add on top
+proc scan_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
 set core_mux u_test_ctrl/u_clk_mux/u_cell/X
 set port_mux u_test_ctrl/u_reg_clk_mux/u_cell/X
+set scan_wire [expr {[scan_arrival u_test_ctrl/u_clk_mux/u_cell/A1] - [scan_arrival u_test_ctrl/u_reg_clk_mux/u_cell/A1]}]
+puts "cts_post: scan_clk reaches the core mux [format %.3f $scan_wire] ns after the register port's"
+proc root_gap {} {
+  upvar #0 core_mux core_mux port_mux port_mux scan_wire scan_wire
+  return [expr {[tree_latency clk $core_mux] - [tree_latency reg_clk $port_mux] + $scan_wire}]
+}
 set port_net [get_nets -of_objects [get_pins $port_mux]]
 set location [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $port_mux]]] getLocation]
 set inserted 0
 foreach {cell step} {sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_4 0.08} {
   for {set round 0} {$round < 12} {incr round} {
-    set gap [expr {[tree_latency clk $core_mux] - [tree_latency reg_clk $port_mux]}]
+    set gap [root_gap]
     if {$gap < $step} break
     set name port_clk_delay_$inserted
     insert_buffer -net $port_net -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
@@ -44,8 +58,8 @@ foreach {cell step} {sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_4 0.08} {
     estimate_parasitics -placement
   }
 }
-set gap [expr {[tree_latency clk $core_mux] - [tree_latency reg_clk $port_mux]}]
-puts "cts_post: $inserted cells on the register port's root, trees now [format %.3f $gap] ns apart"
+set gap [root_gap]
+puts "cts_post: $inserted cells on the register port's root, roots now [format %.3f $gap] ns apart in test mode"
 
 # repair func, then bist
 # bist differs from func only in bist_run, so its case analysis is switched

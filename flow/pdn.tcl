@@ -30,7 +30,10 @@ set tap_width 5.0
 set tap_spacing 4.0
 set tap_offset [on_grid [expr {$tap_center - $tap_spacing / 2.0 - $tap_width - $core_x}]]
 
-set strap_width 2.2
+# Wide straps, because TopMetal1 carries the current from only three taps a
+# rail on each edge to the middle of the core. At 2.2 um the workload's drop
+# on VSS was 1.83% (run R1).
+set strap_width 10.0
 set strap_count [expr {max(1, round($tap_pitch / 76.0))}]
 set strap_pitch [on_grid [expr {$tap_pitch / $strap_count}] 0.01]
 set strap_spacing [on_grid [expr {$strap_pitch / 2.0 - $strap_width}]]
@@ -46,7 +49,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
   -spacing $strap_spacing -offset $strap_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $tap_width -pitch $tap_pitch \
   -spacing $tap_spacing -offset $tap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Keep the via stacks under the wide straps narrow, since each stack blocks
+# Metal2 to Metal5 on every row it feeds.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid: Metal5 straps across each macro reach its upright Metal4 rails

@@ -27,14 +27,6 @@ proc report_slack {when} {
   puts "route_eco: $when, setup WNS [format %.3f $setup] ns, TNS [format %.2f $tns] ns, hold WNS [format %.3f $hold] ns"
 }
 
-# The timer takes extracted wires only from a SPEF, so write one and read it.
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $::env(REPORT_DIR)/route_eco.spef
-  read_spef $::env(REPORT_DIR)/route_eco.spef
-}
-
 # record each cell's master, orientation and place before the repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -42,13 +34,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
 }
 
-extract
+# wires extracted in a session of their own
+read_spef $::env(SPEF)
 report_slack "routed"
 
 # repair slew, load and setup on extracted wires, then hold, in func and bist
 set bist_run [get_pins -of_objects [get_nets bist_run] -filter "direction == output"]
+set test_mode [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
 global_route -start_incremental
+
+# free the mode nets while slew and load are repaired
+# repair_design leaves a net alone while case analysis holds it, and
+# test_mode alone drives the clock muxes, the reset bypasses and every SRAM
+# wrapper from one flop (5.9 ns of slew in run R1).
+unset_case_analysis $test_mode
+unset_case_analysis $bist_run
 repair_design
+set_case_analysis 0 $test_mode
 foreach {mode value} {func 0 bist 1} {
   set_case_analysis $value $bist_run
   repair_timing -setup -setup_margin 0.15 -repair_tns 100
@@ -81,7 +83,5 @@ puts "route_eco: [dict size $touched] nets to reroute"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 0
 
-extract
-report_slack "after rerouting"
 write_db $::env(OUTPUT)
 puts "route_eco: [expr {[clock seconds] - $start}] s"

@@ -139,6 +139,10 @@ dict for {group names} [lsort -stride 2 -index 0 $groups] {
   }
   puts "shift_hold: $corner group $group: worst hold slack [format %.3f $worst] ns at $worst_pin,\
     $violating of $count SCD pins violating"
+  if {$violating} {
+    puts "shift_hold: FAIL $corner group $group: hold is not closed"
+    set missed 1
+  }
   if {$untimed} {
     puts "shift_hold: FAIL $corner group $group: $untimed SCD pins have no timed hold path"
     set failed 1
@@ -158,3 +162,8 @@ foreach pin $lockups {
 if {$failed} {
   fail "some scan data pins are not timed"
 }
+if {[info exists missed]} {
+  fail "shift hold is not closed in every group"
+}
+puts "shift_hold: $corner corner: hold closed in every group"
+
