@@ -36,16 +36,16 @@ proc scan_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-set core_mux u_test_ctrl/u_clk_mux/u_cell/X
-set port_mux u_test_ctrl/u_reg_clk_mux/u_cell/X
-set scan_wire [expr {[scan_arrival u_test_ctrl/u_clk_mux/u_cell/A1] - [scan_arrival u_test_ctrl/u_reg_clk_mux/u_cell/A1]}]
-puts "cts_post: scan_clk reaches the core mux [format %.3f $scan_wire] ns after the register port's"
+# The flow sources this hook inside a procedure, so what root_gap reads is global.
+set ::core_mux u_test_ctrl/u_clk_mux/u_cell/X
+set ::port_mux u_test_ctrl/u_reg_clk_mux/u_cell/X
+set ::scan_wire [expr {[scan_arrival u_test_ctrl/u_clk_mux/u_cell/A1] - [scan_arrival u_test_ctrl/u_reg_clk_mux/u_cell/A1]}]
+puts "cts_post: scan_clk reaches the core mux [format %.3f $::scan_wire] ns after the register port's"
 proc root_gap {} {
-  upvar #0 core_mux core_mux port_mux port_mux scan_wire scan_wire
-  return [expr {[tree_latency clk $core_mux] - [tree_latency reg_clk $port_mux] + $scan_wire}]
+  return [expr {[tree_latency clk $::core_mux] - [tree_latency reg_clk $::port_mux] + $::scan_wire}]
 }
-set port_net [get_nets -of_objects [get_pins $port_mux]]
-set location [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $port_mux]]] getLocation]
+set port_net [get_nets -of_objects [get_pins $::port_mux]]
+set location [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $::port_mux]]] getLocation]
 set inserted 0
 foreach {cell step} {sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_4 0.08} {
   for {set round 0} {$round < 12} {incr round} {
