@@ -40,7 +40,7 @@ The bench runs are those of ``tb/butare_ps_tb.sv``, named by their
      - serious
      - March C- writes through port A and reads through port B, never both
        in one cycle.
-     - ``bist`` run passes on the RTL. The fault case (A_BIST_WEN held low) belongs to the BIST netlist simulation, which is not built yet
+     - ``bist`` run passes on the RTL. ``scripts/netlist_sim.py bist`` passes on the final netlist of run R1, and a port fault forced on macros 2, 5 (port B) and 11 sets exactly that macro's fail bit
    * - R4
      - An empty or dropped list left no trace at the finger manager.
      - minor
@@ -73,7 +73,7 @@ The bench runs are those of ``tb/butare_ps_tb.sv``, named by their
      - serious
      - Each wrapper holds MEN, BIST_MEN and BIST_EN at 0 while test_mode
        is 1.
-     - wrapper gating in ``sram_1p`` and ``sram_2p``. The shift netlist simulation that asserts it is not built yet
+     - wrapper gating in ``sram_1p`` and ``sram_2p``. ``scripts/netlist_sim.py testmode`` and ``scan`` hold every MEN, BIST_MEN and BIST_EN pin at 0 through shift and capture on the final netlist of run R1
    * - R9
      - Each unit decided a user's start on its own, so an enable near a
        frame boundary could start the dwell against a stale code.
@@ -94,7 +94,7 @@ The bench runs are those of ``tb/butare_ps_tb.sv``, named by their
      - serious
      - The workload runs at full load with updates and a scan overlapping,
        and the power window is set on it.
-     - ``workload`` run marks its full-load window (load_start_ns, load_end_ns). Power and IR on it are not run yet
+     - ``workload`` run marks its full-load window (load_start_ns, load_end_ns), which ``[power]`` in ``signoff/butare_ps.toml`` uses. Sign-off IR on it: run R1 read VDD within 1.6% and VSS 1.83%, so the TopMetal1 straps were widened (see ``runs/``). The shift IR per group is ``scripts/shift_ir.tcl``
    * - R12
      - The core was sized on an area that already held scan flops, so the
        scan swap took utilization to 55%.

@@ -666,8 +666,10 @@ power grid.
 Clock tree
 ----------
 
-The clock tree is not built yet. Every figure in this section is an
-estimate, and the SRAM figures rest on the macros' Liberty views.
+The tree is built by ``flow/cts_trunk.tcl``, ``flow/cts_sram.tcl`` and
+``flow/cts_post.tcl`` in the flow's clock tree step. The figures in this
+section are the plan's estimates; measured figures are in ``runs/``. The
+SRAM figures rest on the macros' Liberty views.
 
 clk enters at the northwest corner and passes its port buffer and the test
 clock mux (``u_test_ctrl/u_clk_mux``). A scripted trunk then carries it
@@ -946,11 +948,11 @@ Not covered yet:
 
 * A frame that wraps without a marked word. The testbench runs are far
   shorter than a frame (76,800 words), so only the model tests check it.
-* Gate-level simulation of the netlist.
-* Scan and the shift stagger. The chains are not stitched, and only a
-  simulation of the scan netlist can show the stagger at work.
-* The BIST fault case (a stuck write enable), which needs the BIST netlist
-  simulation.
+
+Scan with the shift stagger, the BIST fault cases and the reset state from
+unknown flops are checked on the final netlist by ``scripts/netlist_sim.py``
+(benches in ``tests/netlist/``), and every testbench run is repeated on the
+netlists by the ``gatesim`` check of ``signoff``.
 
 Open points
 -----------
