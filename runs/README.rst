@@ -2,10 +2,11 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. Slack is at
-the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty,
-in func and bist, with ideal clocks and placement parasitics. There is no
-clock tree, routing or DRC yet, so overflow and DRC counts are not
-available.
+the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty.
+Runs up to C1 are placed only (ideal clocks, placement parasitics). From P3
+on, slack is the sign-off command's own, on extracted parasitics with the
+built clock tree, and hold is the worst over the slow, typical and fast
+corners in func; DRC is the sign-off command's count on the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +61,33 @@ available.
      -
      -
      - ``c1_ci.rst``
+   * - P3
+     - 4e2ea81 RTL, flow of dd3741d
+     - GDS and whole sign-off (stock clock tree, no chains)
+     - -1.126
+     - see record
+     - -0.081
+     - 60, then 0 with 60 um SRAM gaps
+     - @P3DRC@
+     - 2,621,831 with macros
+     - ``p3_r1_first_signoff.rst``
+   * - R1
+     - dd3741d
+     - GDS and whole sign-off (stock clock tree, stitched chains)
+     - -3.058
+     - -72.73
+     - -0.109
+     - 0
+     - @R1DRC@
+     - 2,653,008 with macros; cells 1,071,401
+     - ``p3_r1_first_signoff.rst``
+   * - R2
+     - @R2COMMIT@
+     - GDS and whole sign-off (scripted trunk, routed repair, wide straps)
+     - @R2WNS@
+     - @R2TNS@
+     - @R2HOLD@
+     - 0
+     - @R2DRC@
+     - @R2AREA@
+     - ``r2_signoff.rst``

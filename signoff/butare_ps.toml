@@ -12,6 +12,13 @@ synth = "build/orfs/results/ihp-sg13g2/butare_ps/$variant/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/butare_ps/$variant/$stage.odb"
 gds = "build/orfs/results/ihp-sg13g2/butare_ps/$variant/6_final.gds"
 
+# The kit's extra DRC rule sets run on one thread each, and two of them had
+# not finished after two hours on this die (runs P3 and R1; the other four
+# and the main deck found no marker). A release leaves them out above 10,000
+# cells, so every run does the same.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -1,0 +1,25 @@
+# Layout picture from the GDS
+
+import os
+
+import klayout.db as db
+import klayout.lay as lay
+
+gds = os.environ["GDS"]
+out = os.environ["OUT"]
+lyp = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "sg13g2.lyp")
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.load_layout(gds, True)
+view.load_layer_props(lyp)
+view.max_hier()
+view.zoom_fit()
+
+# draw at about 2.4 um a pixel, so the picture stays small
+box = view.active_cellview().cell.dbbox()
+width = 1160
+height = round(width * box.height() / box.width())
+view.save_image(out, width, height)
+print(f"gds_picture: wrote {out} ({width} x {height})")
