@@ -91,9 +91,9 @@ from the mean arrival of the port's clock:
 
 clk enters at the northwest corner and passes the block's test clock mux
 before its tree. The insertion delay from the clk pin to the flops is
-targeted at 3.0 ns at the slow corner. The block's clock tree is not built
-yet, and the estimate is 2.6 to 2.8 ns, so balance the chip's clk tree
-against 3.0 ns until the Liberty view carries the built figure.
+targeted at 3.0 ns at the slow corner. Run R2 measured 2.13 to 2.65 ns
+(0.95 to 1.25 ns at the fast corner), and the Liberty view written by
+``make views`` carries the built figure.
 
 Supplies
 --------
@@ -154,8 +154,8 @@ Scan
 3. Raise ``scan_en`` and give a multiple of four ``scan_clk`` edges. Edge
    k after scan_en rises clocks shift group k mod 4 (chains 4g to 4g+3
    form group g), so every chain moves one bit per four edges. A load of
-   the longest chain of L flops takes 4L edges, about 2,250 edges (45 us)
-   for the planned 562 flops a chain.
+   the longest chain of L flops takes 4L edges, 2,280 edges (46 us) for
+   the 570 flops of the longest chain in run R2.
 4. Lower ``scan_en`` and give the capture edges, which clock every group.
 5. Repeat from step 3 for each pattern. To leave test mode, shift
    test_mode 0 with ``scan_clk`` low, or pulse tdr_trst_n.
@@ -166,10 +166,8 @@ glitch-free. Apply rst_n after you return to functional mode.
 Hand-off views
 --------------
 
-The Makefile builds the block through detailed placement (``synth``,
-``floorplan``, ``global-place`` and ``place``) and reports on it
-(``early``, ``check-floorplan``, ``report``, ``picture``). None of its
-targets writes a hand-off view yet, so every view below is planned.
+``make views`` builds the block to GDS and writes the hand-off views below.
+``make signoff`` does the same and then runs every sign-off check.
 
 .. list-table::
    :header-rows: 1
@@ -179,36 +177,40 @@ targets writes a hand-off view yet, so every view below is planned.
      - status
    * - GDS
      - layout, SRAM cells included
-     - planned
+     - written by ``make views`` to ``build/views/base/``
    * - LEF
      - size, pins, supply pins and blockages
-     - planned
+     - written by ``make views`` to ``build/views/base/``
    * - Liberty
      - timing of the ports and the clock insertion, slow, typical and fast
-     - planned
+     - written by ``make views`` to ``build/views/base/``
    * - netlist
      - Verilog, with the scan chains stitched
-     - planned
+     - written by ``make views`` to ``build/views/base/``
    * - SPEF
      - extracted parasitics
-     - planned
+     - written by ``make views`` to ``build/views/base/``
    * - SDC
      - functional, scan shift, scan capture and BIST modes
-     - planned (the sources are in ``sdc/``)
+     - ``butare_ps_<mode>.sdc``, written with the tree built (sources in ``sdc/``)
 
 Not signed off
 --------------
 
-* Timing is checked only on the placed database, with ideal clocks and
-  estimated parasitics. The clock tree, routing and extraction are not
-  built, and timing is not closed.
-* The scan chains are not stitched, so ``scan_out`` is 0. The shift
-  groups are balanced on the synthesized netlist only, and the lockup
-  latches and shift hold are not built or checked.
-* Power and IR drop have not been analysed. The 63 mW figure is an
-  estimate.
-* No gate-level, scan netlist or BIST netlist simulation has been run.
-* DRC and LVS have not been run, because the block is not routed.
+The block is routed and streamed (run R2 in ``runs/``) but not signed off.
+These points matter to the chip:
+
+* Setup in functional mode misses by up to 2.71 ns on 27 endpoints, and the
+  test modes miss setup on scan_en at the clock-gate enables and hold on
+  the register port's clk to reg_clk paths (``signoff/pending``).
+* The clk insertion delay is 2.65 ns at the slow corner with 0.52 ns of
+  skew over every clock pin. Balance the chip's clk tree against that
+  figure, or against the Liberty view written by ``make views``.
+* The register port's reg_clk root is delayed to about 3.9 ns at the slow
+  corner, so that both roots meet in the test modes. Its port budgets
+  count from that arrival.
+* Static IR at the workload's power and the shift IR per group are in the
+  run record; the shift figures are estimates at the typical corner.
 * The scan deadline can be exceeded when users whose dwells end a few
   sample periods apart meet updates on their banks in the worst alignment
   (``spec.rst``, Open points).

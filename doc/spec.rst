@@ -791,16 +791,16 @@ Budgets
      - 51.95% planned
    * - hold buffers
      - under 8% of the cell area (about 57,000 um\ :sup:`2`)
-     - not yet inserted
+     - 0.34% (run R2)
    * - clock insertion delay, slow corner
      - 3.0 ns
-     - 2.6 to 2.8 ns estimated
+     - 2.6 to 2.8 ns estimated, 2.65 ns built (run R2)
    * - clock skew
      - 0.6 ns
-     - not yet built
+     - 0.52 ns (run R2)
    * - static IR drop per rail
      - 1.6% at the workload's power
-     - not yet run
+     - VDD 0.93%, VSS 1.46% at 96.4 mW (run R2)
    * - samples, input delay
      - 3.5 ns of 8.68
      - in ``sdc/butare_ps.sdc``

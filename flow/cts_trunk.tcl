@@ -131,7 +131,7 @@ proc ::cts_trunk::buffer {cell net pins x y name} {
   }
   set where [expr {[llength $pins] > 1 ? [list -net $net] : {}}]
   return [insert_buffer -buffer_cell $cell {*}$where -load_pins $pins -location [list $x $y] \
-    -buffer_name ${name}_ -net_name ${name}_]
+    -buffer_name ${name}_ -net_name ${name}_net_]
 }
 
 # Chain count buffers ahead of each pin. Pins that share a net and lie

@@ -17,9 +17,9 @@ view.load_layer_props(lyp)
 view.max_hier()
 view.zoom_fit()
 
-# draw at about 2.4 um a pixel, so the picture stays small
+# draw at about 3.5 um a pixel, so the picture stays small
 box = view.active_cellview().cell.dbbox()
-width = 1160
+width = 800
 height = round(width * box.height() / box.width())
 view.save_image(out, width, height)
 print(f"gds_picture: wrote {out} ({width} x {height})")

@@ -68,7 +68,7 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - see record
      - -0.081
      - 60, then 0 with 60 um SRAM gaps
-     - @P3DRC@
+     - 0 (main deck; 2 extra sets unfinished)
      - 2,621,831 with macros
      - ``p3_r1_first_signoff.rst``
    * - R1
@@ -78,16 +78,16 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - -72.73
      - -0.109
      - 0
-     - @R1DRC@
+     - 0 (main deck; 2 extra sets unfinished)
      - 2,653,008 with macros; cells 1,071,401
      - ``p3_r1_first_signoff.rst``
    * - R2
-     - @R2COMMIT@
+     - a00917d
      - GDS and whole sign-off (scripted trunk, routed repair, wide straps)
-     - @R2WNS@
-     - @R2TNS@
-     - @R2HOLD@
+     - -2.706
+     - -23.13
+     - -0.056
      - 0
      - @R2DRC@
-     - @R2AREA@
+     - 2,608,798 with macros
      - ``r2_signoff.rst``
