@@ -88,6 +88,6 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - -23.13
      - -0.056
      - 0
-     - @R2DRC@
+     - 0 (main deck), LVS clean
      - 2,608,798 with macros
      - ``r2_signoff.rst``

@@ -93,14 +93,14 @@ Own checks
 Sign-off
 --------
 
-The second ``signoff run`` on R2 (``--record``; extra DRC rule sets left
-out) passed lock, design, size, structure, bench, placement, equiv,
+The second ``signoff run`` on R2 (``--record``, which wrote
+``runs/signoff.csv``; extra DRC rule sets left out) passed drc, lvs, lock, design, size, structure, bench, placement, equiv,
 coverage, grid, parasitics, corners, gatesim, macros, power, constrained,
 exceptions, routing, mutants, rtl and ir. Static drop at the workload's
 power (96.4 mW at the typical corner): VDD 0.93%, VSS 1.46% (limit 1.6; R1
 read 1.83% on VSS with 2.2 um straps). crossings failed on an entry that
 named two registers no chain ends on; with the entry narrowed it passes
-(``--only crossings``). Its misses, each in ``signoff/pending``:
+(``--only crossings``). Its misses, each in ``signoff/pending`` unless fixed since:
 
 .. list-table::
    :header-rows: 1
@@ -120,4 +120,6 @@ named two registers no chain ends on; with the entry narrowed it passes
      - register port flops 0.628 ns from the scan clock's mean in shift and
        capture (limit 0.6)
    * - sdc
-     - the zero input delay on scan_in in func and bist reads as 'max above 0'
+     - the zero input delay on scan_in in func and bist read as 'max above 0';
+       scan_in now takes 4.0 ns against clk there, and ``--early`` on the
+       placed database passes sdc (45 of 45). R2 was not rerun with it.

@@ -112,11 +112,12 @@ if {$functional} {
   set_input_delay {*}$tck_io -min 0.0 [get_ports scan_clk]
 
   # scan_in and scan_out carry chain data only in the test modes. Here the
-  # chain ends are idle tester pins with no delay outside the block, and
-  # the output is bounded to one clk period instead of a budget against clk.
-  # The zero input delay keeps hold on the chain ends, so the flow repairs
+  # chain ends are idle tester pins: the inputs take half the clk period,
+  # and the output is bounded to one clk period instead of a budget against
+  # clk. The zero minimum keeps hold on the chain heads, so the flow repairs
   # them as shift will need.
-  set_input_delay {*}$core_io 0.0 [get_ports scan_in*]
+  set_input_delay {*}$core_io -max 4.0 [get_ports scan_in*]
+  set_input_delay {*}$core_io -min 0.0 [get_ports scan_in*]
   set_output_delay {*}$core_io 0.0 [get_ports scan_out*]
   set_max_delay 8.68 -ignore_clock_latency -to [get_ports scan_out*]
 } else {

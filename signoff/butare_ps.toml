@@ -47,12 +47,12 @@ name = "scan_clk"
 modes = ["func", "bist"]
 input_ns = [0.0, 8.0]
 
-# scan_in outside test, where the chain heads are idle tester pins with no
-# outside delay; the tester drives them only in shift and capture
+# scan_in outside test, where the chain heads are idle tester pins given
+# half the clk period; the tester drives them only in shift and capture
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "bist"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 4.0]
 
 # lockup latches where a chain passes from the port_clk root to core_clk
 [[allow]]

@@ -45,7 +45,7 @@ Figures name the run in `runs/` that gave them.
 | shift IR per group at 1.25 x, 50% toggle | 2% | worst 1.485% (group 3, VSS); 0.55 / 0.54 / 0.65 / 1.49% | R2 (estimate: typical corner, flow SPEF) |
 | hold buffers | under 8% of cell area | 0.34% | R2 |
 | scan chains | 16, within 5% | 16 of 558 to 570 flops, four groups of 2,248 / 2,237 / 2,235 / 2,277 | R2 |
-| DRC, LVS | clean | @DRCLVS@ | R2 |
+| DRC, LVS | clean | clean (main DRC deck; extra rule sets left out above 10,000 cells, as at a release) | R2 |
 | BIST and scan netlist simulations | pass | pass (BIST with port faults, reset from X, test mode, scan shift) | R2 |
 | bench, coverage, mutants | 12 runs under 40 s, 90%, 26/30 and 14/20 | 12 pass; 99.10% lines, 98.37% branches; 26/30 and 18/20 | R2 |
 
