@@ -18,9 +18,9 @@ pins.
 
 ## Status
 
-The block is not signed off. Run R2 takes it from a clean checkout to GDS
-and runs every check of `signoff` and the project's own checks; what they
-still miss is listed in `signoff/pending` and below.
+The block is not signed off. Run R2 (flow of commit a00917d) rebuilt it
+from synthesis to GDS and ran every check of `signoff` and the project's
+own checks. What they still miss is listed in `signoff/pending` and below.
 
 RTL freeze: the RTL is frozen at commit 89f71cf. From there on an RTL
 change needs a reason from a report, a review or a failing test.
@@ -122,7 +122,7 @@ signoff/butare_ps.toml` with every check in every mode and corner, and then
 `scripts/own_checks.sh`: scan chains, placed utilization, hold-buffer area,
 clock insertion and skew at each corner, shift hold per group at each
 corner, shift IR per group, and the BIST, four-state reset, test-mode and
-scan shift netlist simulations. It takes about two hours on 8 threads.
+scan shift netlist simulations. Run R2 took about 80 minutes on 8 threads.
 
 Single stages: `make synth`, `floorplan`, `global-place`, `place`, `cts`,
 `global-route`, `route`, `eco`, `final`, `views`. Every stage reruns when
