@@ -26,14 +26,14 @@ DONT_USE_CELLS = $(shell $(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELL
 # Stages from the clock tree on run with more threads, pinned so that they repeat.
 ROUTE_CORES ?= 8
 ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES)
-CTS_FILES = flow/cts_trunk.tcl flow/cts_sram.tcl flow/cts_post.tcl flow/set_rc.tcl $(SDC_FILES)
+CTS_FILES = flow/cts_trunk.tcl flow/cts_sram.tcl flow/cts_post.tcl flow/test_repair.tcl flow/set_rc.tcl $(SDC_FILES)
 
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC_FILES = $(sort $(wildcard sdc/*.sdc))
-FLOORPLAN_FILES = flow/floorplan_size.py flow/scan_swap.py flow/place_macros.py flow/place_pins.py \
+FLOORPLAN_FILES = flow/floorplan_util.py flow/scan_swap.py flow/place_macros.py flow/place_pins.py \
   flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 
-.PHONY: all synth floorplan global-place place cts global-route route eco final gds views signoff ci-flow ci-checks \
+.PHONY: all synth floorplan global-place place cts global-route route eco final gds reports views signoff ci-flow ci-checks \
   early check-floorplan picture report clean FORCE
 all: place
 
@@ -57,7 +57,7 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.inputs FORCE
 	$(call stamp,$< flow/config.mk $(SDC_FILES) $(FLOORPLAN_FILES),$(FLOORPLAN_UTILIZATION))
 
 $(BUILD)/global_place.inputs: $(BUILD)/floorplan.inputs FORCE
-	$(call stamp,$< flow/global_place_post.tcl flow/scan_stitch.py,)
+	$(call stamp,$< flow/global_place_post.tcl flow/scan_stitch.py flow/test_trees.py,)
 
 $(BUILD)/place.inputs: $(BUILD)/global_place.inputs FORCE
 	$(call stamp,$< flow/resize_pre.tcl flow/place_repair.tcl,)
@@ -77,6 +77,9 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 $(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
 	$(call stamp,$<,)
 
+$(BUILD)/reports.inputs: $(BUILD)/final.inputs FORCE
+	$(call stamp,$< flow/extract.tcl flow/report_modes.tcl flow/write_views.tcl $(SDC_FILES),)
+
 # synthesis
 synth: $(BUILD)/synth.done
 $(BUILD)/synth.done: $(BUILD)/synth.inputs
@@ -85,7 +88,7 @@ $(BUILD)/synth.done: $(BUILD)/synth.inputs
 	$(ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
-# floorplan: constraints, size, ORFS floorplan, scan swap, SRAMs and pins,
+# floorplan: constraints, planned utilization, ORFS floorplan, scan swap, SRAMs and pins,
 # rows, grid. The constraints are read here, so a change to them costs no
 # new synthesis.
 floorplan: $(BUILD)/floorplan.done
@@ -94,9 +97,9 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs $(BUILD)/synth.done
 	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_* $(RESULTS)/3_*
 	cp sdc/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
-	FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) \
-	  $(ODB_PYTHON) flow/floorplan_size.py $(RESULTS)/1_synth.odb $(BUILD)/floorplan.env $(BUILD)/floorplan.json
-	set -a && . $(BUILD)/floorplan.env && set +a && $(ORFS) do-2_1_floorplan
+	FLOORPLAN_UTILIZATION=$(FLOORPLAN_UTILIZATION) DIE_AREA="$(call setting,DIE_AREA)" CORE_AREA="$(call setting,CORE_AREA)" \
+	  $(ODB_PYTHON) flow/floorplan_util.py $(RESULTS)/1_synth.odb $(BUILD)/floorplan.json
+	$(ORFS) do-2_1_floorplan
 	$(ODB_PYTHON) flow/scan_swap.py $(RESULTS)/2_1_floorplan.odb $(BUILD)/scan.odb $(BUILD)/scan.json
 	MACRO_HALO=$(call setting,MACRO_HALO) ROUTING_CHANNEL=$(call setting,ROUTING_CHANNEL) MACRO_GAP=$(call setting,MACRO_GAP) \
 	  $(ODB_PYTHON) flow/place_macros.py $(BUILD)/scan.odb $(BUILD)/macros.odb
@@ -118,6 +121,9 @@ $(BUILD)/global_place.done: $(BUILD)/global_place.inputs $(BUILD)/floorplan.done
 	@echo "== scan stitching ($(VARIANT))"
 	$(ODB_PYTHON) flow/scan_stitch.py $(RESULTS)/3_3_place_gp.odb $(BUILD)/stitched.odb $(BUILD)/scan_chains.json
 	mv $(BUILD)/stitched.odb $(RESULTS)/3_3_place_gp.odb
+	@echo "== test control trees ($(VARIANT))"
+	$(ODB_PYTHON) flow/test_trees.py $(RESULTS)/3_3_place_gp.odb $(BUILD)/trees.odb
+	mv $(BUILD)/trees.odb $(RESULTS)/3_3_place_gp.odb
 	touch $@
 
 # resizing, detailed placement and setup repair
@@ -141,7 +147,14 @@ cts: $(BUILD)/cts.done
 $(BUILD)/cts.done: $(BUILD)/cts.inputs $(BUILD)/place.done
 	@echo "== clock tree ($(VARIANT))"
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
-	$(ORFS_ROUTE) do-4_1_cts do-4_cts
+	$(ORFS_ROUTE) do-4_1_cts
+	@echo "== test-mode repair ($(VARIANT))"
+	INPUT=$(RESULTS)/4_1_cts.odb OUTPUT=$(BUILD)/test_repair.odb DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) -log $(LOGS)/4_2_test_repair.log flow/test_repair.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/4_2_test_repair.log; exit 1; }
+	grep '^test_repair:' $(LOGS)/4_2_test_repair.log
+	mv $(BUILD)/test_repair.odb $(RESULTS)/4_1_cts.odb
+	$(ORFS_ROUTE) do-4_cts
 	touch $@
 
 # global routing with repair at global-route parasitics and antenna repair
@@ -161,19 +174,28 @@ $(BUILD)/route.done: $(BUILD)/route.inputs $(BUILD)/global_route.done
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb
 	touch $@
 
-# repair on extracted wires, rerouting what it changed, then fill cells
+# repair on extracted wires, rerouting what it changed, first in func and
+# bist, then in shift and capture, then fill cells
+# $(1) is the mode family, $(2) and $(3) the databases in and out, $(4) the parasitics.
+define route_eco
+	INPUT=$(2) OUTPUT=$(3) MODES=$(1) SPEF_PREFIX=$(4) REPORT_DIR=$(BUILD) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" FASTROUTE_TCL=flow/fastroute.tcl \
+	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
+	  openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) -log $(LOGS)/5_2_route_eco_$(1).log flow/route_eco.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/5_2_route_eco_$(1).log; exit 1; }
+	grep '^route_eco:' $(LOGS)/5_2_route_eco_$(1).log
+endef
 eco: $(BUILD)/eco.done
 $(BUILD)/eco.done: $(BUILD)/eco.inputs $(BUILD)/route.done
 	@echo "== routed repair ($(VARIANT))"
 	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
-	INPUT=$(RESULTS)/5_2_route_unrepaired.odb OUTPUT=$(BUILD)/route_unrepaired.spef \
+	INPUT=$(RESULTS)/5_2_route_unrepaired.odb OUTPUT_PREFIX=$(BUILD)/route_unrepaired \
 	  $(ODB_TCL) -log $(LOGS)/5_2_route_extract.log flow/extract.tcl > /dev/null
-	INPUT=$(RESULTS)/5_2_route_unrepaired.odb OUTPUT=$(RESULTS)/5_2_route.odb SPEF=$(BUILD)/route_unrepaired.spef REPORT_DIR=$(BUILD) \
-	  DONT_USE_CELLS="$(DONT_USE_CELLS)" FASTROUTE_TCL=flow/fastroute.tcl \
-	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
-	  openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) -log $(LOGS)/5_2_route_eco.log flow/route_eco.tcl > /dev/null \
-	  || { tail -20 $(LOGS)/5_2_route_eco.log; exit 1; }
-	grep '^route_eco:' $(LOGS)/5_2_route_eco.log
+	$(call route_eco,functional,$(RESULTS)/5_2_route_unrepaired.odb,$(BUILD)/route_functional.odb,$(BUILD)/route_unrepaired)
+	INPUT=$(BUILD)/route_functional.odb OUTPUT_PREFIX=$(BUILD)/route_functional \
+	  $(ODB_TCL) -log $(LOGS)/5_2_route_functional_extract.log flow/extract.tcl > /dev/null
+	$(call route_eco,test,$(BUILD)/route_functional.odb,$(RESULTS)/5_2_route.odb,$(BUILD)/route_functional)
+	rm -f $(BUILD)/route_functional.odb $(BUILD)/route_*.spef
 	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -187,22 +209,40 @@ $(BUILD)/final.done: $(BUILD)/final.inputs $(BUILD)/eco.done
 	touch $@
 gds: final
 
-# hand-off views: GDS, LEF, Liberty and SDC by corner and mode, netlist, SPEF
+# extraction of the final database at each corner, as sign-off extracts it,
+# and the flow's timing report for each mode and corner
+REPORTS := build/reports/$(VARIANT)
+MODES := func shift capture bist
+reports: $(BUILD)/reports.done
+$(BUILD)/reports.done: $(BUILD)/reports.inputs $(BUILD)/final.done
+	@echo "== extraction and timing reports ($(VARIANT))"
+	rm -rf $(REPORTS) && mkdir -p $(REPORTS)
+	INPUT=$(RESULTS)/6_final.odb OUTPUT_PREFIX=$(BUILD)/final \
+	  $(ODB_TCL) -log $(LOGS)/6_extract.log flow/extract.tcl > /dev/null
+	for mode in $(MODES); do for corner in slow fast; do echo $$mode $$corner; done; done \
+	  | xargs -P 4 -L 1 sh -c 'MODE=$$0 CORNER=$$1 ODB=$(RESULTS)/6_final.odb SPEF=$(BUILD)/final_$$1.spef \
+	      REPORT=$(REPORTS)/timing_$$0_$$1.rpt openroad -exit -no_init -no_splash -threads 2 \
+	      -log $(REPORTS)/timing_$$0_$$1.log flow/report_modes.tcl > /dev/null'
+	cat $(REPORTS)/timing_*.log | grep '^report_modes:' | sort | tee $(REPORTS)/flow_timing.txt
+	test $$(wc -l < $(REPORTS)/flow_timing.txt) -eq 8
+	touch $@
+
+# hand-off views: GDS, LEF, Liberty and SPEF by corner, SDC by mode, netlist
 VIEWS := build/views/$(VARIANT)
-views: $(BUILD)/final.done
+views: $(BUILD)/reports.done
 	@echo "== hand-off views ($(VARIANT))"
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/butare_ps.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/butare_ps.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/butare_ps.spef
 	VIEW=lef CORNER=typ ODB=$(RESULTS)/6_final.odb OUT=$(VIEWS)/butare_ps.lef \
 	  $(ODB_TCL) -log $(VIEWS)/lef.log flow/write_views.tcl > /dev/null
 	for corner in slow fast typ; do \
-	  VIEW=lib CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(VIEWS)/butare_ps_$$corner.lib \
+	  cp $(BUILD)/final_$$corner.spef $(VIEWS)/butare_ps_$$corner.spef; \
+	  VIEW=lib CORNER=$$corner ODB=$(RESULTS)/6_final.odb SPEF=$(BUILD)/final_$$corner.spef OUT=$(VIEWS)/butare_ps_$$corner.lib \
 	    $(ODB_TCL) -log $(VIEWS)/lib_$$corner.log flow/write_views.tcl > /dev/null; \
 	done
-	for mode in func shift capture bist; do \
-	  VIEW=sdc CORNER=slow MODE=$$mode ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef OUT=$(VIEWS)/butare_ps_$$mode.sdc \
+	for mode in $(MODES); do \
+	  VIEW=sdc CORNER=slow MODE=$$mode ODB=$(RESULTS)/6_final.odb SPEF=$(BUILD)/final_slow.spef OUT=$(VIEWS)/butare_ps_$$mode.sdc \
 	    $(ODB_TCL) -log $(VIEWS)/sdc_$$mode.log flow/write_views.tcl > /dev/null; \
 	done
 	ls -l $(VIEWS)

@@ -532,8 +532,7 @@ Floorplan
 ---------
 
 The floorplan is made by Python scripts that run in OpenROAD and find
-every object by query: ``flow/floorplan_size.py`` sizes the die,
-``flow/place_macros.py`` finds the 12 SRAMs by master and instance name and
+every object by query: ``flow/place_macros.py`` finds the 12 SRAMs by master and instance name and
 places them, and ``flow/place_pins.py`` places the signal ports by name
 prefix. Each script stops with an error when it meets an object it has no
 rule for, and ``flow/place_macros.py`` also when the west strip or the
@@ -543,7 +542,9 @@ checks the result on the placed database.
 Size
 ~~~~
 
-The core is sized from the synthesized cell area, the area that the scan
+The die and core are fixed in ``flow/config.mk`` (DIE_AREA and CORE_AREA)
+at 2,774.88 x 1,751.40 um and 2,740.32 x 1,716.12 um. They were sized at
+RTL freeze from the synthesized cell area, the area that the scan
 swap will add (14.5 um\ :sup:`2` a flop, the difference between
 ``sg13g2_sdfrbpq_1`` and ``sg13g2_dfrbpq_1``) and the macros, at 52%
 utilization. The core is 1.6 times as wide as it is tall. With the first
@@ -568,12 +569,14 @@ above the core's south edge, 18.90 um in place of 17.64 um. The core it
 builds is therefore one row (3.78 um) shorter than computed, and the
 central band below is narrower by as much.
 
-``flow/floorplan_size.py`` reads the flow's own synthesis netlist. It
-leaves out the buffers that ABC inserts, adds one tie cell for every tied
-pin (as the floorplan will), and counts only the 8,997 flops that the scan
-swap will replace. Its figures are written to ``floorplan.json`` in the
-variant's build folder and differ from the ones above by the synthesis
-they start from.
+The outline above is that of the first synthesis. The synthesis at RTL
+freeze gave a core of 2,740.32 x 1,716.12 um (51.89% planned), which is the
+fixed outline. Changes made after freeze for timing closure may take the
+planned utilization above 52%. ``flow/floorplan_util.py`` reports it from
+the flow's own synthesis netlist. It leaves out the buffers that ABC
+inserts, adds one tie cell for every tied pin (as the floorplan will), and
+counts only the flops that the scan swap will replace. Its figures are
+written to ``floorplan.json`` in the variant's build folder.
 
 SRAMs
 ~~~~~

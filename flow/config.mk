@@ -37,8 +37,10 @@ export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 
 # floorplan
-# The die and core come from flow/floorplan_size.py after synthesis, through
-# DIE_AREA and CORE_AREA on the command line.
+# The outline was fixed at RTL freeze from 52% planned utilization. The core
+# stays on the Metal2 and Metal3 track grids, with room for the ring.
+export DIE_AREA = 0 0 2774.880 1751.400
+export CORE_AREA = 17.280 17.640 2757.600 1733.760
 export FLOORPLAN_UTILIZATION = 0.52
 export MACRO_HALO = 10
 export ROUTING_CHANNEL = 110

@@ -1,4 +1,4 @@
-# Timing and electrical repair on the routed database
+# Timing and electrical repair on the routed database, by mode family
 
 set start [clock seconds]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -13,18 +13,28 @@ foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p
 }
 read_db $::env(INPUT)
 set ::clock_tree_built 1
-source sdc/func.sdc
+set family $::env(MODES)
+if {$family eq "functional"} {
+  source sdc/func.sdc
+} elseif {$family eq "test"} {
+  source sdc/shift.sdc
+} else {
+  error "route_eco: MODES must be functional or test, not $family"
+}
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 
 proc report_slack {when} {
-  set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [expr {1e9 * [sta::worst_slack_scene $scene max]}]
+    set hold [expr {1e9 * [sta::worst_slack_scene $scene min]}]
+    puts "route_eco: $when, $corner, setup WNS [format %.3f $setup] ns, hold WNS [format %.3f $hold] ns"
+  }
   set tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
-  set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
-  puts "route_eco: $when, setup WNS [format %.3f $setup] ns, TNS [format %.2f $tns] ns, hold WNS [format %.3f $hold] ns"
+  puts "route_eco: $when, setup TNS [format %.2f $tns] ns"
 }
 
 # record each cell's master, orientation and place before the repair
@@ -34,30 +44,100 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
 }
 
-# wires extracted in a session of their own
-read_spef $::env(SPEF)
-report_slack "routed"
+# wires extracted in a session of their own, at max RC for the slow corner
+# and min RC for the fast one
+read_spef -corner slow $::env(SPEF_PREFIX)_slow.spef
+read_spef -corner fast $::env(SPEF_PREFIX)_fast.spef
+report_slack "$family modes, routed"
 
-# repair slew, load and setup on extracted wires, then hold, in func and bist
 set bist_run [get_pins -of_objects [get_nets bist_run] -filter "direction == output"]
 set test_mode [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
 global_route -start_incremental
 
-# free the mode nets while slew and load are repaired
+# repair slew and load with the mode nets free
 # repair_design leaves a net alone while case analysis holds it, and
 # test_mode alone drives the clock muxes, the reset bypasses and every SRAM
 # wrapper from one flop (5.9 ns of slew in run R1).
-unset_case_analysis $test_mode
-unset_case_analysis $bist_run
-repair_design
-set_case_analysis 0 $test_mode
-foreach {mode value} {func 0 bist 1} {
-  set_case_analysis $value $bist_run
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100
-  repair_timing -hold -hold_margin 0.03
-  report_slack "$mode after repair"
+if {$family eq "functional"} {
+  unset_case_analysis $test_mode
+  unset_case_analysis $bist_run
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 $test_mode
+  set_case_analysis 0 [get_ports scan_en]
 }
-set_case_analysis 0 $bist_run
+
+# balance the register port's root against the core's in the test modes
+# Both roots carry scan_clk there. The delay cells that the clock tree step
+# put on the register port's root were sized on placement estimates, so they
+# are stepped up or down one size here on the extracted wires until the port
+# flops' mean arrival at the slow corner is within 0.1 ns of the core flops'.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc root_gap {} {
+  set port [mean_arrival $::port_clocks]
+  set core [mean_arrival $::core_clocks]
+  puts "route_eco: register port flops at [format %.3f $port] ns, core flops at [format %.3f $core] ns (slow)"
+  return [expr {$port - $core}]
+}
+if {$family eq "test"} {
+  set ::port_clocks {}
+  set ::core_clocks {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    if {[string match u_reg_port/* [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend ::port_clocks $pin
+    } else {
+      lappend ::core_clocks $pin
+    }
+  }
+  set sizes {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set delays [get_cells -quiet port_clk_delay_*]
+  puts "route_eco: [llength $::port_clocks] register port flops, [llength $delays] delay cells on their root"
+  for {set round 0} {$round < 12 && [llength $delays]} {incr round} {
+    set gap [root_gap]
+    if {abs($gap) < 0.1} break
+    set step [expr {$gap > 0 ? -1 : 1}]
+    set done 0
+    foreach cell $delays {
+      set index [lsearch $sizes [get_property $cell ref_name]]
+      set next [expr {$index + $step}]
+      if {$index < 0 || $next < 0 || $next >= [llength $sizes]} continue
+      replace_cell $cell [lindex $sizes $next]
+      puts "route_eco: [get_full_name $cell] to [lindex $sizes $next]"
+      set done 1
+      break
+    }
+    if {!$done} break
+  }
+  puts "route_eco: roots [format %.3f [root_gap]] ns apart at the slow corner"
+}
+
+# repair setup, then hold, in each mode of the family
+# bist differs from func only in bist_run, and capture from shift only in
+# where scan_en is held, so the case analysis is switched here.
+if {$family eq "functional"} {
+  foreach {mode value} {func 0 bist 1} {
+    set_case_analysis $value $bist_run
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100
+    repair_timing -hold -hold_margin 0.03
+    report_slack "$mode after repair"
+  }
+  set_case_analysis 0 $bist_run
+} else {
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  report_slack "shift after repair"
+  unset_case_analysis [get_pins -hierarchical */SCE]
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  report_slack "capture after repair"
+}
 detailed_placement
 
 # reroute every net whose cells are new, moved, flipped or resized
@@ -81,7 +161,18 @@ dict for {name net} $touched {
 }
 puts "route_eco: [dict size $touched] nets to reroute"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 0
+set route_args [list -output_drc $::env(REPORT_DIR)/5_eco_${family}_drc.rpt -or_seed 1 -verbose 0]
+detailed_route {*}$route_args
+
+# repair antennas on the new wires, as the flow's routing step does
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+set left [check_antennas -report_file $::env(REPORT_DIR)/5_eco_${family}_antennas.log]
+puts "route_eco: $rounds antenna repair rounds, [expr {$left ? "antenna violations left" : "no antenna violation"}]"
 
 write_db $::env(OUTPUT)
 puts "route_eco: [expr {[clock seconds] - $start}] s"

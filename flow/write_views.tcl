@@ -24,6 +24,7 @@ switch $view {
     # timing model from the extracted netlist in functional mode
     read_spef $::env(SPEF)
     set ::clock_tree_built 1
+    set ::timing_model 1
     source sdc/func.sdc
     set_propagated_clock [all_clocks]
     write_timing_model -library_name butare_ps_$corner -cell_name butare_ps $out

@@ -31,9 +31,12 @@ check() {
   grep -E '^[a-z_]+: ' "$out/$name.log" | tail -12 | sed 's/^/   | /'
 }
 
-for file in 3_place.odb 6_final.odb 6_final.v 6_final.spef; do
-  if [ ! -f "$results/$file" ]; then
-    echo "own_checks: $results/$file is missing"
+# parasitics extracted from the final database at each corner, as sign-off extracts them
+spef=build/flow/$variant/final
+for file in "$results/3_place.odb" "$results/6_final.odb" "$results/6_final.v" "${spef}_slow.spef" "${spef}_fast.spef" \
+    "${spef}_typ.spef"; do
+  if [ ! -f "$file" ]; then
+    echo "own_checks: $file is missing"
     exit 1
   fi
 done
@@ -45,12 +48,12 @@ check hold_buffers $odb_python scripts/hold_buffers.py "$results/6_final.odb"
 
 # clock insertion and skew, shift hold and shift IR at each corner or group
 for corner in slow fast; do
-  check "clock_$corner" env ODB="$results/6_final.odb" SPEF="$results/6_final.spef" CORNER=$corner \
+  check "clock_$corner" env ODB="$results/6_final.odb" SPEF="${spef}_$corner.spef" CORNER=$corner \
     $odb_tcl scripts/clock_report.tcl
-  check "shift_hold_$corner" env ODB="$results/6_final.odb" SPEF="$results/6_final.spef" CORNER=$corner \
+  check "shift_hold_$corner" env ODB="$results/6_final.odb" SPEF="${spef}_$corner.spef" CORNER=$corner \
     SCAN_JSON="$out/scan_check.json" $odb_tcl scripts/shift_hold.tcl
 done
-check shift_ir env ODB="$results/6_final.odb" SPEF="$results/6_final.spef" OUT="$out/shift_ir" \
+check shift_ir env ODB="$results/6_final.odb" SPEF="${spef}_typ.spef" OUT="$out/shift_ir" \
   $odb_tcl scripts/shift_ir.tcl
 
 # netlist simulations on the final netlist

@@ -107,6 +107,9 @@ proc timed {slack} {
 }
 
 # worst hold slack at the SCD pins of each group
+# Each group must keep 30 ps above zero at both corners, because the stagger
+# puts no edge of its own between a group's launch and capture.
+set margin 0.03
 set failed 0
 dict for {group names} [lsort -stride 2 -index 0 $groups] {
   set worst ""
@@ -142,6 +145,9 @@ dict for {group names} [lsort -stride 2 -index 0 $groups] {
   if {$violating} {
     puts "shift_hold: FAIL $corner group $group: hold is not closed"
     set missed 1
+  } elseif {$worst < $margin} {
+    puts "shift_hold: FAIL $corner group $group: hold slack below the margin of $margin ns"
+    set missed 1
   }
   if {$untimed} {
     puts "shift_hold: FAIL $corner group $group: $untimed SCD pins have no timed hold path"
@@ -163,7 +169,7 @@ if {$failed} {
   fail "some scan data pins are not timed"
 }
 if {[info exists missed]} {
-  fail "shift hold is not closed in every group"
+  fail "shift hold is not closed with margin in every group"
 }
 puts "shift_hold: $corner corner: hold closed in every group"
 

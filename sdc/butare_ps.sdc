@@ -52,7 +52,11 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing model is written without the driving cell, which would otherwise
+# count into every arc of the model.
+if {![info exists ::timing_model]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_load 0.040 [get_ports rpt_*]
 

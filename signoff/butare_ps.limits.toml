@@ -95,3 +95,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_partials_per_kcycle"
 min = 2000
+
+# Outline at RTL freeze: the core sized for 52% utilization at placement, 1.6:1 east-west
+# (2,774.88 x 1,751.40 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 4860000

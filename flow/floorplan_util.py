@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-# Die and core size from the synthesized netlist
+# Planned utilization of the fixed core
 
 import json
-import math
 import os
 import sys
 
@@ -11,15 +10,8 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_swap import select_flops  # noqa: E402
 
-ASPECT = 1.6
 SCAN_AREA_PER_FLOP = 14.5
 TIE_CELLS = ("sg13g2_tielo", "sg13g2_tiehi")
-SITE_WIDTH = 0.48
-ROW_HEIGHT = 3.78
-
-# Keep the core on the Metal2 and Metal3 track grids, with room for the ring.
-MARGIN_X = 36 * 0.48
-MARGIN_Y = 42 * 0.42
 
 
 def area_um2(master, dbu):
@@ -27,8 +19,8 @@ def area_um2(master, dbu):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: floorplan_size.py SYNTH.odb OUT.mk OUT.json")
+    if len(sys.argv) != 3:
+        sys.exit("usage: floorplan_util.py SYNTH.odb OUT.json")
     db = odb.dbDatabase.create()
     odb.read_db(db, sys.argv[1])
     block = db.getChip().getBlock()
@@ -62,14 +54,15 @@ def main():
     gated, _ = select_flops(block)
     flops = len(gated)
 
-    # size the core
-    needed = cell_area + SCAN_AREA_PER_FLOP * flops + macro_area
+    # planned utilization of the fixed core
     utilization = float(os.environ.get("FLOORPLAN_UTILIZATION", "0.52"))
-    core = needed / utilization
-    width = math.ceil(math.sqrt(core * ASPECT) / SITE_WIDTH) * SITE_WIDTH
-    height = math.ceil(width / ASPECT / ROW_HEIGHT) * ROW_HEIGHT
-    die_width = width + 2 * MARGIN_X
-    die_height = height + 2 * MARGIN_Y
+    needed = cell_area + SCAN_AREA_PER_FLOP * flops + macro_area
+    die = [float(value) for value in os.environ["DIE_AREA"].split()]
+    core_box = [float(value) for value in os.environ["CORE_AREA"].split()]
+    width = core_box[2] - core_box[0]
+    height = core_box[3] - core_box[1]
+    die_width = die[2] - die[0]
+    die_height = die[3] - die[1]
 
     figures = {
         "cells": cells,
@@ -85,25 +78,18 @@ def main():
         "core_height_um": round(height, 3),
         "die_width_um": round(die_width, 3),
         "die_height_um": round(die_height, 3),
-        "core_origin_um": [round(MARGIN_X, 3), round(MARGIN_Y, 3)],
+        "core_origin_um": [core_box[0], core_box[1]],
         "planned_utilization": round(needed / (width * height), 4),
     }
-    with open(sys.argv[3], "w") as handle:
-        json.dump(figures, handle, indent=2)
     with open(sys.argv[2], "w") as handle:
-        handle.write(f"DIE_AREA='0 0 {die_width:.3f} {die_height:.3f}'\n")
-        handle.write(
-            f"CORE_AREA='{MARGIN_X:.3f} {MARGIN_Y:.3f} "
-            f"{MARGIN_X + width:.3f} {MARGIN_Y + height:.3f}'\n"
-        )
-
+        json.dump(figures, handle, indent=2)
     print(
-        f"floorplan_size: {cells} cells, {cell_area:.0f} um2 with {ties} more ties and without {buffers} buffers, "
+        f"floorplan_util: {cells} cells, {cell_area:.0f} um2 with {ties} more ties and without {buffers} buffers, "
         f"{flops} flops to swap, macros {macro_area:.0f} um2"
     )
     print(
-        f"floorplan_size: core {width:.2f} x {height:.2f} um, die {die_width:.2f} x {die_height:.2f} um, "
-        f"planned utilization {100 * figures['planned_utilization']:.1f}%"
+        f"floorplan_util: core {width:.2f} x {height:.2f} um, die {die_width:.2f} x {die_height:.2f} um, "
+        f"planned utilization {100 * figures['planned_utilization']:.1f}% (plan {100 * utilization:.0f}%)"
     )
 
 

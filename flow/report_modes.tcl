@@ -1,0 +1,41 @@
+# Timing report of one mode at one corner
+
+# One session for each mode and corner, on the extracted final database, as
+# sign-off reads it.
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
+set sram_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$corner_lib.lib
+read_liberty $srams/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_lib.lib
+read_liberty $srams/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_lib.lib
+read_db $::env(ODB)
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+source sdc/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# summary in ns
+set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
+set tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
+set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
+set hold_tns [expr {1e9 * [sta::total_negative_slack_cmd min]}]
+set summary "report_modes: $mode $corner setup WNS [format %.3f $setup] TNS [format %.2f $tns] hold WNS [format %.3f $hold] TNS [format %.2f $hold_tns]"
+puts $summary
+
+# worst paths per group, port paths and clock skew
+set report [open $::env(REPORT) w]
+puts $report "$summary\n"
+sta::redirect_string_begin
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 3
+report_checks -path_delay max -from [all_inputs] -group_path_count 1 -digits 3
+report_checks -path_delay max -to [all_outputs] -group_path_count 1 -digits 3
+report_checks -path_delay min -from [all_inputs] -group_path_count 1 -digits 3
+report_checks -path_delay min -to [all_outputs] -group_path_count 1 -digits 3
+report_clock_skew -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts $report [sta::redirect_string_end]
+close $report
