@@ -57,7 +57,7 @@ $(BUILD)/floorplan.inputs: $(BUILD)/synth.inputs FORCE
 	$(call stamp,$< flow/config.mk $(SDC_FILES) $(FLOORPLAN_FILES),$(FLOORPLAN_UTILIZATION))
 
 $(BUILD)/global_place.inputs: $(BUILD)/floorplan.inputs FORCE
-	$(call stamp,$< flow/global_place_post.tcl flow/scan_stitch.py flow/test_trees.py,)
+	$(call stamp,$< flow/global_place_post.tcl flow/dout_flops.py flow/scan_stitch.py flow/test_trees.py,)
 
 $(BUILD)/place.inputs: $(BUILD)/global_place.inputs FORCE
 	$(call stamp,$< flow/resize_pre.tcl flow/place_repair.tcl,)
@@ -101,7 +101,7 @@ $(BUILD)/floorplan.done: $(BUILD)/floorplan.inputs $(BUILD)/synth.done
 	  $(ODB_PYTHON) flow/floorplan_util.py $(RESULTS)/1_synth.odb $(BUILD)/floorplan.json
 	$(ORFS) do-2_1_floorplan
 	$(ODB_PYTHON) flow/scan_swap.py $(RESULTS)/2_1_floorplan.odb $(BUILD)/scan.odb $(BUILD)/scan.json
-	MACRO_HALO=$(call setting,MACRO_HALO) ROUTING_CHANNEL=$(call setting,ROUTING_CHANNEL) MACRO_GAP=$(call setting,MACRO_GAP) \
+	MACRO_HALO=$(call setting,MACRO_HALO) MACRO_SIDE_HALO=$(call setting,MACRO_SIDE_HALO) ROUTING_CHANNEL=$(call setting,ROUTING_CHANNEL) MACRO_GAP=$(call setting,MACRO_GAP) \
 	  $(ODB_PYTHON) flow/place_macros.py $(BUILD)/scan.odb $(BUILD)/macros.odb
 	$(ODB_PYTHON) flow/place_pins.py $(BUILD)/macros.odb $(RESULTS)/2_2_floorplan_macro.odb
 	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -118,6 +118,9 @@ $(BUILD)/global_place.done: $(BUILD)/global_place.inputs $(BUILD)/floorplan.done
 	$(ORFS) do-3_1_place_gp_skip_io
 	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
 	$(ORFS) do-3_3_place_gp
+	@echo "== read data flops ($(VARIANT))"
+	MACRO_HALO=$(call setting,MACRO_HALO) $(ODB_PYTHON) flow/dout_flops.py $(RESULTS)/3_3_place_gp.odb $(BUILD)/dout.odb
+	mv $(BUILD)/dout.odb $(RESULTS)/3_3_place_gp.odb
 	@echo "== scan stitching ($(VARIANT))"
 	$(ODB_PYTHON) flow/scan_stitch.py $(RESULTS)/3_3_place_gp.odb $(BUILD)/stitched.odb $(BUILD)/scan_chains.json
 	mv $(BUILD)/stitched.odb $(RESULTS)/3_3_place_gp.odb

@@ -616,8 +616,11 @@ end of each row:
 The profile SRAMs are flush with the east core edge. The macros' signal
 pins lie on their south edge in R0, so rows 1 and 2 face each other across
 a channel of 110 um (``ROUTING_CHANNEL``), and rows 3 and 4 across another.
-Every macro has a keep-out of 10 um (``MACRO_HALO``), and neighbours in a
-row are two keep-outs (20 um) apart on the site grid. The main sizes follow:
+Every macro has a keep-out of 10 um in front of and behind its pin edge
+(``MACRO_HALO``) and of 2 um at its sides (``MACRO_SIDE_HALO``). Neighbours
+in a row stand 60 um apart (``MACRO_GAP``), so that the rows in each gap
+carry 56 um of rail and reach a TopMetal1 strap of both supplies. The main
+sizes follow, as first planned with gaps of 20 um:
 
 .. code-block:: text
 

@@ -63,6 +63,7 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     halo = round(float(os.environ.get("MACRO_HALO", "10")) * dbu)
+    side_halo = round(float(os.environ.get("MACRO_SIDE_HALO", "2")) * dbu)
     channel = round(float(os.environ.get("ROUTING_CHANNEL", "110")) * dbu)
     gap = round(float(os.environ.get("MACRO_GAP", "60")) * dbu)
     site = round(SITE_WIDTH * dbu)
@@ -105,11 +106,11 @@ def main():
         place(acc[(antenna, middle_bank)], middle_x, acc_y, orient)
         place(profile[profile_bank], profile_x, profile_y, orient)
 
-    # keep-outs
+    # keep-outs, full in front of the pin edges and narrow at the sides
     for inst in list(acc.values()) + list(profile.values()):
-        odb.dbBox.create(inst, -halo, -halo, halo, halo)
+        odb.dbBox.create(inst, -side_halo, -halo, side_halo, halo)
 
-    west_strip = (west_x - halo - core.xMin()) / dbu
+    west_strip = (west_x - side_halo - core.xMin()) / dbu
     central_band = (second_top - acc_height - third_bottom - acc_height) / dbu
     print(f"place_macros: west strip {west_strip:.1f} um, central band {central_band:.1f} um, channels {channel / dbu:.1f} um")
     if west_strip < MIN_WEST_STRIP or central_band < MIN_CENTRAL_BAND:

@@ -67,11 +67,6 @@ if {$family eq "functional"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# balance the register port's root against the core's in the test modes
-# Both roots carry scan_clk there. The delay cells that the clock tree step
-# put on the register port's root were sized on placement estimates, so they
-# are stepped up or down one size here on the extracted wires until the port
-# flops' mean arrival at the slow corner is within 0.1 ns of the core flops'.
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -79,6 +74,61 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+
+# hold each SRAM clock pin 0.25 to 0.35 ns ahead of the clk flops' mean
+# The pads that the clock tree step set on placement estimates move with
+# routing, so each pin outside the window at the slow corner gets one pad
+# more, or loses a pad that serves it alone.
+if {$family eq "functional"} {
+  set flop_clocks [all_registers -clock clk -edge_triggered -clock_pins]
+  set sram_clocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+        lappend sram_clocks $pin
+      }
+    }
+  }
+  set trimmed 0
+  set ::rewired {}
+  for {set round 0} {$round < 3} {incr round} {
+    set mean [mean_arrival $flop_clocks]
+    set changed 0
+    set least 1e9
+    set most -1e9
+    foreach pin $sram_clocks {
+      set ahead [expr {$mean - [get_property $pin arrival_max_rise]}]
+      set least [expr {min($least, $ahead)}]
+      set most [expr {max($most, $ahead)}]
+      if {$ahead > 0.34} {
+        set name clk_sram_trim_$trimmed
+        set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name ${name}_net \
+          -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+        incr trimmed
+        set changed 1
+      } elseif {$ahead < 0.26} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        if {[string match clk_sram_pad* [get_full_name $cell]] && [llength $loads] == 1} {
+          remove_buffers $cell
+          # the pin now hangs on the pad's input net, whose wires miss it
+          lappend ::rewired [sta::sta_to_db_net [get_nets -of_objects $pin]]
+          set changed 1
+        }
+      }
+    }
+    puts "route_eco: SRAM clock pins [format %.3f $least] to [format %.3f $most] ns ahead of the flop mean (slow)"
+    if {!$changed} break
+  }
+}
+
+# balance the register port's root against the core's in the test modes
+# Both roots carry scan_clk there. The delay cells that the clock tree step
+# put on the register port's root were sized on placement estimates, so they
+# are stepped up or down one size here on the extracted wires until the port
+# flops' mean arrival at the slow corner is within 0.1 ns of the core flops'.
 proc root_gap {} {
   set port [mean_arrival $::port_clocks]
   set core [mean_arrival $::core_clocks]
@@ -151,6 +201,11 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+if {[info exists ::rewired]} {
+  foreach net $::rewired {
+    dict set touched [$net getName] $net
   }
 }
 dict for {name net} $touched {

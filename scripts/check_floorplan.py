@@ -75,6 +75,10 @@ def main():
     halo_setting = settings.get("MACRO_HALO")
     checker.check(halo_setting is not None and float(halo_setting) > 0, "macro keep-out set", f"MACRO_HALO {halo_setting}")
     halo = round(float(halo_setting or 0) * dbu)
+    side_setting = settings.get("MACRO_SIDE_HALO")
+    checker.check(side_setting is not None and float(side_setting) > 0, "macro side keep-out set",
+                  f"MACRO_SIDE_HALO {side_setting}")
+    side_halo = round(float(side_setting or 0) * dbu)
 
     # core shape
     width, height = um(core.dx()), um(core.dy())
@@ -137,7 +141,7 @@ def main():
                   f"{channel_a0:.1f} and {channel_a1:.1f} um, planned {planned:.1f}")
 
     # keep-outs: no cell within the halo of an SRAM
-    keep_outs = [(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
+    keep_outs = [(box.xMin() - side_halo, box.yMin() - halo, box.xMax() + side_halo, box.yMax() + halo)
                  for box in boxes.values()]
     intruders = []
     for inst in cells:
