@@ -2,6 +2,7 @@
   "top": "butare_ps",
   "files": [
     "rtl/butare_pkg.sv",
+    "rtl/bist_stage.sv",
     "rtl/butare_ps.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",

@@ -5,8 +5,14 @@ The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it by reading and arithmetic, and reported only faults they
 could show. A second reading of the plan and the requirements added the
-cases R14 to R18. Each row gives the failing case, its severity, the fix
-that the specification now carries, and the test or run that covers it.
+cases R14 to R18. R19 and R20 are setup failures of the routed sign-off
+run R2 (``runs/r2_signoff.rst``), answered by RTL changes after the
+freeze. F1 to F4, P1 and P2 come from the review of that accumulator and
+BIST change, made in the same way. F1 to F4 concern the change itself,
+and P1 and P2 are faults the block had before it. Those six rows keep the
+severity the review gave (high, medium or low). Each row gives the failing
+case, its severity, the fix that the specification now carries or the
+reason for none, and the test or run that covers it.
 The bench runs are those of ``tb/butare_ps_tb.sv``, named by their
 ``+test`` argument.
 
@@ -145,3 +151,116 @@ The bench runs are those of ``tb/butare_ps_tb.sv``, named by their
      - The held address, write flag and data have no reset and load only
        when a request is taken outside reset.
      - ``regreset`` run: reg_rst_n during a write leaves the old or the new value, never a mix
+   * - R19
+     - In run R2 the accumulator's read-add path missed setup in func at
+       the slow corner by 2.706 ns, from ``u_acc/slot_read2[13]`` to
+       ``u_acc/sum_a1[31]``. One select register drove the bank
+       multiplexers of both antennas, whose banks face channels about
+       1 mm apart, and a multiplexer output drove 408 fF with a 6.0 ns
+       slew, which broke the slew limit (2.507 ns at the slow corner) as
+       well as setup. The routed repair had not fixed it. The read enable
+       from the filter's slot register to all 8 banks missed by 0.173 ns
+       (``u_acc/u_acc_a0_b3/u_macro/B_MEN``).
+     - serious
+     - Each antenna has its own pipeline, behind its own clock gates, from
+       an input register that takes the descriptor and the antenna's
+       partials to the write back, so the multiplexer net is gone. Both
+       input registers take the descriptor from ``u_filter_a0``'s slot
+       register, register to register. The accumulator takes one cycle
+       more, and a sum is still written back 3 cycles after its read, with
+       1,920 cycles between reads of one address. Long nets remain: the
+       BIST controller to the row stages (about 2 to 2.5 mm), each stage's
+       pattern and address bits across its row (1.83 mm) and the slot
+       register to antenna 1's input register. The flow now extracts the
+       routed wires as sign-off does (max RC at the slow corner) and
+       repairs slew and load on them in every routed repair pass, which
+       covers the row stage nets too.
+     - all 12 bench runs pass with the longer pipeline, with lists equal
+       to the model and PARTIALS at 2,000 per 1,000 cycles. Setup, slew
+       and load on these nets are covered by the routed result of the
+       release run
+   * - R20
+     - In run R2 the BIST compare missed setup in func at the slow corner
+       by 0.479 ns at ``u_profile/u_prof_b0/bist_fail`` and by 0.113 ns
+       at ``u_acc/u_acc_a0_b2/bist_fail``, both from
+       ``u_mbist/expect_odd[1]``. The controller drove the expected word
+       to all 12 wrappers in one cycle.
+     - serious
+     - A BIST stage for each SRAM row (``bist_stage``) registers the March
+       controls and the two pattern bits of the write data and of the
+       expected word, and drives the wrappers of its row. The drain after
+       the last read takes one cycle more, so done rises with the last
+       fail bit, 10,256 cycles after the synchronized bist_run.
+     - ``bist`` run passes on the RTL. ``scripts/netlist_sim.py bist``
+       passes on the flow's synthesis netlist, and a fault forced on
+       macros 2, 5 (port B) and 11 sets exactly that macro's fail bit.
+       Setup on the routed layout is to be shown by the next sign-off run
+   * - F1
+     - R19 cited a multiplexer output that drove 408 fF with 6.0 ns of
+       slew in run R2, over the slow corner's slew limit of 2.507 ns as
+       well as setup, and the routed repair had not fixed it. The new RTL
+       removes that net but keeps long ones: the BIST controller to the
+       row stages (about 2 to 2.5 mm), each stage's pattern and address
+       bits across its row (1.83 mm) and ``u_filter_a0``'s slot register
+       to antenna 1's input register.
+     - medium
+     - The flow extracts the routed wires as sign-off does (max RC at the
+       slow corner) and repairs slew and load on them in every routed
+       repair pass. The row stage nets get the same repair. R19 states
+       this.
+     - slew, load and setup on the routed result of the release run
+   * - F2
+     - The run length was given as 10,255 cycles. That is the count from
+       the clear state through the exit state (1 + 10,240 + 11 + 2 + 1),
+       and done rises 10,256 clk cycles after the synchronized bist_run
+       (10,258 after bist_run rises at the block).
+     - low
+     - The specification and the interface give 10,256 cycles. You wait at
+       least 10,260 cycles (89.1 us) and check that done is 1 before you
+       read the fail bits.
+     - counted from the states of ``mbist``. The ``bist`` run polls done
+       and does not time the run, so no bench run checks the figure
+   * - F3
+     - The specification said that no register drives logic of both
+       antennas. Both input registers take the output of ``u_filter_a0``'s
+       slot register, register to register over about 1.1 mm with one
+       whole cycle.
+     - low
+     - The specification names that register and its path. No change to
+       the RTL, because the path has the whole cycle.
+     - setup and slew on the routed result of the release run (see F1)
+   * - F4
+     - The specification counted 8,997 flops for
+       ``flow/floorplan_size.py``, while the script counts the flops that
+       the scan swap replaces, 9,189 with the new RTL. The cells by unit
+       and the 765 cells over the plan at 64 chips predate the 192 flops
+       and 8 clock gates that the change adds. The package and the delay
+       profile numbered the SRAM rows from 0 where the specification
+       numbers them 1 to 4.
+     - low
+     - The specification says what the script counts. The cells by unit
+       were counted again on the new RTL with the method of run S1, which
+       gives S1's figures on S1's RTL. The filter length comparison is
+       marked as S1's and was not recounted. The comments of the package
+       and the delay profile say "row index 0 to 3, north to south".
+     - ``floorplan.json`` of the flow's placement of the new RTL
+       (``scan_flops`` 9,189)
+   * - P1
+     - The interface said that tdr_trst_n stops BIST. ``mbist`` reacts
+       only to the rising edge of bist_run and has no abort, so a run in
+       progress completes. A tdr_trst_n pulse 1,000 cycles into a run
+       leaves about 9,250 more cycles of BIST.
+     - high
+     - No RTL change. The interface says that tdr_trst_n clears bist_run
+       and test_mode, that a run in progress runs to its end and keeps the
+       SRAMs until done rises, and that you wait for done before you use
+       the SRAMs functionally.
+     - none. No bench run pulses tdr_trst_n during BIST
+   * - P2
+     - After a run is started again, a capture in the shortest TAP path
+       after Update-DR can show done at 1 with all fail bits 0, because
+       ``done_sync`` in ``tdr`` still holds the 1 of the previous run.
+     - medium
+     - Documented in the interface. You ignore done in the first capture
+       after starting a run, or wait the run length first.
+     - none. The ``bist`` run starts BIST only once

@@ -477,7 +477,8 @@ released in any order.
        started completes with stable values.
    * - tdr_trst_n
      - 40 ns
-     - the test data register: test_mode and bist_run fall to 0.
+     - the test data register: test_mode and bist_run fall to 0. A BIST
+       run in progress is not stopped.
 
 The minimum lengths cover two periods of reg_clk, the slower functional
 clock, so that every synchronizer on both sides of the register port sees
@@ -500,9 +501,12 @@ What each reset does at the ports:
   core never performs an acknowledged request again.
 * reg_rst_n alone lowers reg_ack. An access in flight is either performed
   whole or not at all, never with mixed address or data bits.
-* tdr_trst_n takes the block out of test mode and stops BIST. Capture, shift
-  and update are taken from the third rising edge of tdr_tck after
-  tdr_trst_n rises.
+* tdr_trst_n clears bist_run and test_mode, which takes the block out of
+  test mode. It does not stop BIST, because the controller starts a run on
+  the rising edge of bist_run and has no abort. A run in progress runs to
+  its end and keeps the SRAMs until done rises, so wait for done before you
+  use the SRAMs functionally. Capture, shift and update are taken from the
+  third rising edge of tdr_tck after tdr_trst_n rises.
 
 Requests that meet
 ------------------
@@ -615,8 +619,18 @@ Capture clocks all groups at once.
 
 Memory BIST runs March C- on all 12 SRAMs with two data backgrounds
 (0x0000_0000 and 0x5555_5555). Set bist_run through the test data register
-and read done and fail through it or the BIST register. BIST takes
-10,240 operations, each one clk cycle, plus a few cycles between
-elements (about 90 us). The fail bits are
-sticky until the next run starts, and a new run starts when bist_run rises.
-Done and the fail bits hold after bist_run falls.
+and read done and fail through it or the BIST register. A run starts when
+bist_run rises. It has 10,240 operations of one clk cycle each, plus the
+cycles between elements and at the start and end, and done rises 10,256
+clk cycles after the synchronized bist_run (10,258 after bist_run rises at
+the block). Wait at least 10,260 clk cycles (89.1 us) after the update
+that raises bist_run, and check that done is 1 before you read the fail
+bits. The fail bits are sticky until the next run starts. Done and the
+fail bits hold after bist_run falls.
+
+When you start a run again, ignore done in the first capture after the
+update that raises bist_run, or wait the run length before you capture.
+Done passes two tdr_tck flops on its way to the capture stage, and in the
+shortest TAP path from Update-DR to Capture-DR they can still hold the 1
+of the previous run. That capture can then show done at 1 with the fail
+bits already cleared by the new run, which reads as a pass.

@@ -81,7 +81,8 @@ Units
      - one 64-chip complex partial per cycle
    * - coherent accumulator
      - ``coherent_acc``
-     - sums of four partials in 8 two-port SRAMs, energy stage
+     - sums of four partials in 8 two-port SRAMs, one pipeline per antenna,
+       energy stage
    * - delay profile
      - ``delay_profile``
      - energy summed over the dwell in 4 single-port SRAMs
@@ -92,8 +93,9 @@ Units
      - ``reg_port``, ``reg_file``
      - handshake across reg_clk and clk, settings and status
    * - memory BIST
-     - ``mbist``
-     - March C- on all 12 SRAMs through their BIST ports
+     - ``mbist``, ``bist_stage`` (four)
+     - March C- on all 12 SRAMs through their BIST ports, with a register
+       stage for each SRAM row
    * - test control
      - ``test_ctrl``, ``tdr``
      - clock muxes, reset synchronizers and bypass, shift stagger, test
@@ -228,6 +230,21 @@ with four pipelined, folded 16-bit squarers, adds the squares, shifts right
 by ESHIFT and saturates to 24 bits. It also gives a pulse for each processed
 slot, which advances PARTIALS by 2.
 
+The banks of antenna 0 face the north channel and those of antenna 1 the
+south channel, about 1 mm apart. Each antenna therefore has a pipeline of
+its own, behind its own clock gates. An input register takes the
+descriptor and the antenna's two partials on their way from the filters to
+the channel. The read enables and address, the delay registers, the 4:1
+bank multiplexer, the two adders, the sum register and the write enables
+and address of the antenna all follow from it. Only the descriptor is
+shared. Both input registers take it from the slot register of
+``u_filter_a0``, which therefore drives logic of both antennas. That path
+runs register to register, about 1.1 mm to antenna 1's input register, and
+has the whole cycle. The partial count and the energy stage take
+antenna 0's copy of the descriptor, which equals antenna 1's. The squares
+of the two antennas meet only at the energy stage's total, with the
+squarers' output registers before it and the total register after it.
+
 Counted from the cycle t in which the partials and the descriptor arrive
 from the filters:
 
@@ -236,24 +253,35 @@ from the filters:
 
    * - cycle
      - step
-   * - t
-     - port B read issued for the slot's bank and address
-   * - t + 2
-     - stored sum in the wrapper's output register, partials added
+   * - t + 1
+     - descriptor and partials in each antenna's input register, port B
+       read issued for the slot's bank and address
    * - t + 3
+     - stored sum in the wrapper's output register, partials added
+   * - t + 4
      - sum registered and written back through port A, ``partial_done``
        pulses
-   * - t + 5
-     - squares of the four sums registered
    * - t + 6
-     - squares added, sum shifted by ESHIFT
+     - squares of the four sums registered
    * - t + 7
+     - squares added, sum shifted by ESHIFT
+   * - t + 8
      - ``energy`` and ``energy_slot``
 
 Only slots with q = 3 are valid in the energy stage. Because the shift is
-applied in cycle t + 6, ``energy`` carries the ESHIFT value of the cycle
-before it appears. The next access to the same user and delay comes 1,920
-cycles later, so the sum needs no bypass from the write back to the read.
+applied in cycle t + 7, ``energy`` carries the ESHIFT value of the cycle
+before it appears.
+
+A slot's sum is read in cycle t + 1 and written back in cycle t + 4, so a
+read of the same address in cycles t + 2 to t + 4 would see the old sum.
+None can fall there. The address is the user and delay, and a user's
+delay advances by one in every sample period of at least 15 cycles, so
+each address is read at most once every 128 periods (1,920 cycles). A
+frame error stops every user for the period that failed the check, and a
+user that starts again does so at p = 0, where the sum is loaded and the
+stored one is not used. The sum therefore needs no bypass from the write
+back to the read. A read on port B and a write on port A in the same
+cycle always have different addresses.
 
 Delay profile
 ~~~~~~~~~~~~~
@@ -425,17 +453,60 @@ Memory BIST
 -----------
 
 A March C- controller on clk runs when bist_run (from the test data
-register, synchronized into clk) rises, on all 12 SRAMs at once. On the
+register, synchronized into clk) rises, on all 12 SRAMs at once. It reacts
+only to that rising edge and has no abort, so a run that has started
+completes even if bist_run falls or tdr_trst_n clears it. On the
 two-port macros it writes through port A and reads through port B, never
 both in one cycle, because the macro has no conflict handling and a write
-on both ports would hide a fault on either. Address, data background and
-controls are broadcast, and each wrapper compares its registered read data
-and keeps its fail bit. The controller keeps MEN and BIST_MEN at 0 in the
-cycle before and after BIST_EN changes, as the macros require.
+on both ports would hide a fault on either. Each wrapper compares its
+registered read data with the expected word and keeps its fail bit, which
+is sticky until the next run clears it. The controller keeps MEN and
+BIST_MEN at 0 in the cycle before and after BIST_EN changes, as the macros
+require.
+
+The controller drives no wrapper itself. Its enable, write, read, address,
+compare and clear outputs and the two pattern bits of the write data and
+of the expected word go to four BIST stages (``bist_stage``), one for each
+SRAM row. Each stage registers them behind a clock gate of its own,
+repeats the two pattern bits over the 32-bit word ({16{odd, even}}), and
+drives the wrappers of its row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - floorplan row
+     - wrappers
+   * - ``g_bist_row[0].u_stage``
+     - 1 (north)
+     - ``u_acc_a0_b0``, ``u_acc_a0_b1``, ``u_prof_b0``
+   * - ``g_bist_row[1].u_stage``
+     - 2
+     - ``u_acc_a0_b2``, ``u_acc_a0_b3``, ``u_prof_b1``
+   * - ``g_bist_row[2].u_stage``
+     - 3
+     - ``u_acc_a1_b2``, ``u_acc_a1_b3``, ``u_prof_b2``
+   * - ``g_bist_row[3].u_stage``
+     - 4 (south)
+     - ``u_acc_a1_b0``, ``u_acc_a1_b1``, ``u_prof_b3``
+
+Every control reaches the macros one cycle after the controller issues it,
+so the March sequence at the macros is unchanged. The controller compares
+two cycles after each read, and the stage delays the compare as much as
+the read. After the last read the controller drains for two cycles, one
+of them for the stage, so that the last compare is in every fail bit when
+done rises.
 
 A run has two data backgrounds of 5,120 operations each (March C- is 10
-operations per address, 512 addresses), plus the cycles between elements,
-10,254 clk cycles in all. That is 89 us at 115.2 MHz.
+operations per address, 512 addresses). The controller spends 10,255 clk
+cycles from its clear cycle through its exit cycle (1 + 10,240 + 11 + 2 +
+1), with 11 gap cycles between elements and between the backgrounds and
+two drain cycles. The clear cycle follows the cycle in which the
+synchronized bist_run rises, and done rises at the end of the exit cycle,
+so done rises 10,256 clk cycles after the synchronized bist_run (10,258
+after bist_run rises at the block). You must wait at least 10,260 cycles
+(89.1 us at 115.2 MHz) and check that done is 1 before you read the fail
+bits.
 
 Scan
 ----
@@ -443,10 +514,12 @@ Scan
 After synthesis ``flow/scan_swap.py`` replaces every flop behind a clock
 gate with its scan twin (``sg13g2_dfrbpq_1`` with ``sg13g2_sdfrbpq_1``),
 connects SCE to scan_en and ties SCD low through one tie cell per clock
-gate. The first synthesis has 9,020 flip-flops behind 123 clock gates, and
-the split of the code unit's ring (see below) brings the clock gates to
-138. The 23 flops that are not swapped are the 21 of the test data register
-and the 2 of the stagger counter, so 8,997 flops go into the chains. The
+gate. The first synthesis had 9,020 flip-flops behind 123 clock gates, and
+the split of the code unit's ring (see below) brought the clock gates to
+138. With a pipeline for each antenna in the accumulator and the BIST row
+stages, the flow's synthesis has 9,212 flip-flops behind 146 clock gates.
+The 23 flops that are not swapped are the 21 of the test data register and
+the 2 of the stagger counter, so 9,189 flops go into the chains. The
 chains are stitched at placement. That step is not in the flow yet, and
 until it is, ``scan_out`` is tied to 0 in the RTL and shift mode has no
 timed path into any register.
@@ -455,13 +528,13 @@ Chains and groups
 ~~~~~~~~~~~~~~~~~
 
 The 16 chains run from scan_in(n) to scan_out(n) and are ordered by
-placement. Their lengths must be within 5% of one another. With 8,997
-flops a chain holds about 8,997 / 16 = 562, so two chains may differ by no
-more than about 28 flops.
+placement. Their lengths must be within 5% of one another. With 9,189
+flops a chain holds about 9,189 / 16 = 574, so two chains may differ by no
+more than about 29 flops.
 
 Shift group g is made of chains 4g to 4g+3, and every flop of a group is
 clocked through a clock gate of that group. Each group must hold a quarter
-of the flops within 2% (2,249 flops, plus or minus 45) and lie in a
+of the flops within 2% (2,297 flops, plus or minus 46) and lie in a
 compact region of the core.
 
 A clock gate takes its group from the ``GROUP`` parameter, which the units
@@ -469,11 +542,15 @@ set from the ``GROUP_*`` values in ``butare_pkg``. The code unit's ring
 (15 entries of 200 flops) is a third of all flops, so every entry has a
 clock gate of its own (``u_code_unit/g_entry[n].u_gate``), all with the
 same enable as the slot registers. Groups 0 and 1 each take the window
-and filter of one antenna and four ring entries in the west strip. Group 2
-takes the other seven entries with the register file, register port, BIST
-controller and reset synchronizers in the south-west, and group 3 holds the
-east units. The code and offset registers of user 14 are moved to group 1
-to balance it.
+and filter of one antenna and four ring entries in the west strip, and the
+accumulator's input registers of that antenna. Group 2 takes the other
+seven entries with the register file, register port, BIST controller, the
+BIST stages of floorplan rows 1 to 3 and reset synchronizers in the
+south-west, and group 3 holds the east units. The code and offset
+registers of user 14 and the BIST stage of row 4 are moved to group 1 to
+balance it. The placer puts the accumulator's input registers between the
+filters and the banks, and the BIST stages in the channel their rows face,
+so these few flops lie outside the regions of their groups.
 
 The table gives the flops behind the clock gates of each group in the
 flow's synthesis of the RTL at this assignment (``make synth``, then the
@@ -490,28 +567,30 @@ that drives its CLK pin.
    * - 0
      - sample window antenna 0 (1,016) and its pin, holding and period
        registers (78), matched filter antenna 0 (354), ring entries 0 to 3
-       (800)
-     - 2,248
-     - -0.06%
+       (800), accumulator input registers antenna 0 (40)
+     - 2,288
+     - -0.40%
    * - 1
      - sample window antenna 1 (1,016), matched filter antenna 1 (306),
        ring entries 4 to 7 (800), code unit stage 1 and slot registers
-       (74), code and offset of user 14 (41)
-     - 2,237
-     - -0.54%
+       (74), code and offset of user 14 (41), accumulator input registers
+       antenna 1 (38), BIST stage of row 4 (18)
+     - 2,293
+     - -0.19%
    * - 2
      - ring entries 8 to 14 (1,400), the rest of the register file (692),
-       register port (110), BIST controller (27), reset synchronizers (6)
-     - 2,235
-     - -0.63%
+       register port (110), BIST controller (28), BIST stages of rows 1 to
+       3 (54), reset synchronizers (6)
+     - 2,290
+     - -0.32%
    * - 3
-     - coherent accumulator (936), delay profile (223), peak detector
+     - coherent accumulator (977), delay profile (223), peak detector
        (1,118)
-     - 2,277
-     - +1.23%
+     - 2,318
+     - +0.90%
 
-The largest and smallest groups differ by 42 flops. Group 3 cannot be
-made smaller without taking flops from the west strip into the east
+The largest and smallest groups differ by 30 flops. Group 3 cannot be
+made much smaller without taking flops from the west strip into the east
 group.
 
 Chain rules
@@ -570,8 +649,8 @@ central band below is narrower by as much.
 
 ``flow/floorplan_size.py`` reads the flow's own synthesis netlist. It
 leaves out the buffers that ABC inserts, adds one tie cell for every tied
-pin (as the floorplan will), and counts only the 8,997 flops that the scan
-swap will replace. Its figures are written to ``floorplan.json`` in the
+pin (as the floorplan will), and counts only the flops that the scan swap
+will replace (9,189 with the current RTL). Its figures are written to ``floorplan.json`` in the
 variant's build folder and differ from the ones above by the synthesis
 they start from.
 
@@ -817,9 +896,11 @@ Budgets
 The port delays are taken outside the block, from the mean arrival of the
 port's clock, so the block keeps the rest of the period.
 
-The cells by unit below come from an unmapped Yosys synthesis of each unit
-alone. They count generic gates, not kit cells, so they do not add up to
-the mapped total.
+The cells by unit below come from an unmapped Yosys synthesis (``synth``)
+of each unit alone, at the RTL with one accumulator pipeline for each
+antenna and the BIST row stages. They count generic gates, not kit cells,
+so they do not add up to the mapped total. The same method gives the
+figures of run S1 (``runs/s1_first_synthesis.rst``) on that run's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -827,25 +908,27 @@ the mapped total.
    * - unit
      - cells
    * - ``sample_window``
-     - 2,228
+     - 2,229
    * - ``code_unit``
-     - 5,556
+     - 5,558
    * - ``matched_filter``
      - 7,569 each
    * - ``coherent_acc``
-     - 6,302
+     - 6,465
    * - ``delay_profile``
-     - 1,083
+     - 1,099
    * - ``peak_detector``
      - 5,618
    * - ``reg_port``
      - 173
    * - ``reg_file``
-     - 3,025
+     - 3,007
    * - ``mbist``
-     - 130
+     - 138
+   * - ``bist_stage``
+     - 21 each
    * - ``tdr``
-     - 41
+     - 40
    * - ``test_ctrl``
      - 24
 
@@ -854,7 +937,11 @@ Filter length
 
 ``FILTER_CHIPS`` = 64 is used because it gives the cell count nearest the
 planned 33,000. The filters and, through the window and segment lengths,
-the sample window and the code unit scale with it:
+the sample window and the code unit scale with it. The figures in this
+section are those of run S1, the first synthesis. They predate the clock
+gate of each code ring entry (15 more clock gates) and the accumulator
+pipeline of each antenna with the BIST row stages (192 more flops and 8
+more clock gates), and they have not been recounted.
 
 .. list-table::
    :header-rows: 1

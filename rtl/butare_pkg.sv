@@ -26,6 +26,9 @@ package butare_pkg;
   localparam int RAM_DATA_BITS = 32;
   localparam int RAMS = 12;
 
+  // SRAM rows, index 0 to 3 from north to south
+  localparam int RAM_ROWS = 4;
+
   // pipeline latencies in clk cycles
   localparam int CODE_LATENCY = 2;
   localparam int FILTER_LATENCY = 3;
@@ -34,6 +37,9 @@ package butare_pkg;
   // Each group must hold a quarter of the scanned flops within 2%. The code
   // ring alone holds a third of them, so its entries are spread over groups
   // 0 to 2, and the last user's code and offset registers even out group 1.
+  // The accumulator's input registers of each antenna go with that
+  // antenna's filter, and the BIST stage of SRAM row index 3 (south) also
+  // goes to group 1.
   localparam int GROUP_WINDOW = 0;
   localparam int GROUP_WINDOW_A0 = 0;
   localparam int GROUP_WINDOW_A1 = 1;
@@ -42,11 +48,14 @@ package butare_pkg;
   localparam int GROUP_CODE = 1;
   localparam int GROUP_CODE_ENTRY [USERS] = '{0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 2};
   localparam int GROUP_ACC = 3;
+  localparam int GROUP_ACC_TAKE_A0 = 0;
+  localparam int GROUP_ACC_TAKE_A1 = 1;
   localparam int GROUP_PROFILE = 3;
   localparam int GROUP_PEAK = 3;
   localparam int GROUP_REG = 2;
   localparam int GROUP_REG_LAST_USER = 1;
   localparam int GROUP_BIST = 2;
+  localparam int GROUP_BIST_ROW [RAM_ROWS] = '{2, 2, 2, 1};
 
   // one slot of the data path: what every unit needs to know of the user in this cycle
   typedef struct packed {

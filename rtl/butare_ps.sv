@@ -99,13 +99,23 @@ module butare_ps
   logic                              bist_write;
   logic                              bist_read;
   logic [RAM_ADDR_BITS-1:0]          bist_addr;
-  logic [RAM_DATA_BITS-1:0]          bist_data;
+  logic [1:0]                        bist_pattern;
   logic                              bist_compare;
-  logic [RAM_DATA_BITS-1:0]          bist_expect;
+  logic [1:0]                        bist_expect_pattern;
   logic                              bist_clear;
   logic                              bist_done;
   logic                              bist_running;
   logic [RAMS-1:0]                   bist_fail;
+
+  // BIST stages to the SRAM rows
+  logic [RAM_ROWS-1:0]                    row_bist_en;
+  logic [RAM_ROWS-1:0]                    row_bist_write;
+  logic [RAM_ROWS-1:0]                    row_bist_read;
+  logic [RAM_ROWS-1:0][RAM_ADDR_BITS-1:0] row_bist_addr;
+  logic [RAM_ROWS-1:0][RAM_DATA_BITS-1:0] row_bist_data;
+  logic [RAM_ROWS-1:0]                    row_bist_compare;
+  logic [RAM_ROWS-1:0][RAM_DATA_BITS-1:0] row_bist_expect;
+  logic [RAM_ROWS-1:0]                    row_bist_clear;
 
   // leave the chains to scan insertion
   assign scan_out = '0;
@@ -221,14 +231,14 @@ module butare_ps
     .energy_slot (energy_slot),
     .energy      (energy),
     .partial_done(partial_done),
-    .bist_en     (bist_en),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_compare(bist_compare),
-    .bist_expect (bist_expect),
-    .bist_clear  (bist_clear),
+    .bist_en     (row_bist_en),
+    .bist_write  (row_bist_write),
+    .bist_read   (row_bist_read),
+    .bist_addr   (row_bist_addr),
+    .bist_data   (row_bist_data),
+    .bist_compare(row_bist_compare),
+    .bist_expect (row_bist_expect),
+    .bist_clear  (row_bist_clear),
     .bist_fail   (bist_fail[7:0])
   );
 
@@ -248,14 +258,14 @@ module butare_ps
     .pd_grant     (pd_grant),
     .pd_data_valid(pd_data_valid),
     .pd_data      (pd_data),
-    .bist_en      (bist_en),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_addr    (bist_addr),
-    .bist_data    (bist_data),
-    .bist_compare (bist_compare),
-    .bist_expect  (bist_expect),
-    .bist_clear   (bist_clear),
+    .bist_en      (row_bist_en),
+    .bist_write   (row_bist_write),
+    .bist_read    (row_bist_read),
+    .bist_addr    (row_bist_addr),
+    .bist_data    (row_bist_data),
+    .bist_compare (row_bist_compare),
+    .bist_expect  (row_bist_expect),
+    .bist_clear   (row_bist_clear),
     .bist_fail    (bist_fail[11:8])
   );
 
@@ -332,21 +342,49 @@ module butare_ps
 
   // memory BIST
   mbist u_mbist (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .scan_phase  (scan_phase),
-    .bist_run    (bist_run),
-    .bist_en     (bist_en),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_compare(bist_compare),
-    .bist_expect (bist_expect),
-    .bist_clear  (bist_clear),
-    .bist_done   (bist_done),
-    .bist_running(bist_running)
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .scan_phase         (scan_phase),
+    .bist_run           (bist_run),
+    .bist_en            (bist_en),
+    .bist_write         (bist_write),
+    .bist_read          (bist_read),
+    .bist_addr          (bist_addr),
+    .bist_pattern       (bist_pattern),
+    .bist_compare       (bist_compare),
+    .bist_expect_pattern(bist_expect_pattern),
+    .bist_clear         (bist_clear),
+    .bist_done          (bist_done),
+    .bist_running       (bist_running)
   );
+
+  // register the March controls once per SRAM row
+  // No path then runs from the controller to all 12 wrappers in one cycle.
+  // Every control gains one cycle, which the controller's drain covers.
+  for (genvar row = 0; row < RAM_ROWS; row++) begin : g_bist_row
+    bist_stage #(.GROUP(GROUP_BIST_ROW[row])) u_stage (
+      .clk                (core_clk),
+      .rst_n              (core_rst_n),
+      .scan_en            (scan_en),
+      .scan_phase         (scan_phase),
+      .bist_en            (bist_en),
+      .bist_write         (bist_write),
+      .bist_read          (bist_read),
+      .bist_addr          (bist_addr),
+      .bist_pattern       (bist_pattern),
+      .bist_compare       (bist_compare),
+      .bist_expect_pattern(bist_expect_pattern),
+      .bist_clear         (bist_clear),
+      .row_en             (row_bist_en[row]),
+      .row_write          (row_bist_write[row]),
+      .row_read           (row_bist_read[row]),
+      .row_addr           (row_bist_addr[row]),
+      .row_data           (row_bist_data[row]),
+      .row_compare        (row_bist_compare[row]),
+      .row_expect         (row_bist_expect[row]),
+      .row_clear          (row_bist_clear[row])
+    );
+  end
 
 endmodule

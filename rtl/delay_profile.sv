@@ -3,36 +3,36 @@
 module delay_profile
   import butare_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic                              test_mode,
-  input  logic                              scan_en,
-  input  logic [3:0]                        scan_phase,
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   test_mode,
+  input  logic                                   scan_en,
+  input  logic [3:0]                             scan_phase,
 
   // verilator lint_off UNUSEDSIGNAL
-  input  slot_t                             energy_slot,
+  input  slot_t                                  energy_slot,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic [ENERGY_BITS-1:0]            energy,
+  input  logic [ENERGY_BITS-1:0]                 energy,
 
-  output logic                              scan_request,
-  output logic [3:0]                        scan_user,
+  output logic                                   scan_request,
+  output logic [3:0]                             scan_user,
 
-  input  logic                              pd_read,
-  input  logic [1:0]                        pd_bank,
-  input  logic [RAM_ADDR_BITS-1:0]          pd_addr,
-  output logic                              pd_grant,
-  output logic                              pd_data_valid,
-  output logic [ENERGY_BITS-1:0]            pd_data,
+  input  logic                                   pd_read,
+  input  logic [1:0]                             pd_bank,
+  input  logic [RAM_ADDR_BITS-1:0]               pd_addr,
+  output logic                                   pd_grant,
+  output logic                                   pd_data_valid,
+  output logic [ENERGY_BITS-1:0]                 pd_data,
 
-  input  logic                              bist_en,
-  input  logic                              bist_write,
-  input  logic                              bist_read,
-  input  logic [RAM_ADDR_BITS-1:0]          bist_addr,
-  input  logic [RAM_DATA_BITS-1:0]          bist_data,
-  input  logic                              bist_compare,
-  input  logic [RAM_DATA_BITS-1:0]          bist_expect,
-  input  logic                              bist_clear,
-  output logic [3:0]                        bist_fail
+  input  logic [RAM_ROWS-1:0]                    bist_en,
+  input  logic [RAM_ROWS-1:0]                    bist_write,
+  input  logic [RAM_ROWS-1:0]                    bist_read,
+  input  logic [RAM_ROWS-1:0][RAM_ADDR_BITS-1:0] bist_addr,
+  input  logic [RAM_ROWS-1:0][RAM_DATA_BITS-1:0] bist_data,
+  input  logic [RAM_ROWS-1:0]                    bist_compare,
+  input  logic [RAM_ROWS-1:0][RAM_DATA_BITS-1:0] bist_expect,
+  input  logic [RAM_ROWS-1:0]                    bist_clear,
+  output logic [3:0]                             bist_fail
 );
 
   logic control_clk;
@@ -177,7 +177,7 @@ module delay_profile
   assign pd_data_valid = grant_stage2;
   assign pd_data = bank_data[grant_bank2][ENERGY_BITS-1:0];
 
-  // profile banks
+  // profile banks, bank r in SRAM row index r (0 to 3, north to south)
   sram_1p #(.GROUP(GROUP_PROFILE)) u_prof_b0 (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -189,14 +189,14 @@ module delay_profile
     .addr        (bank_addr[0]),
     .wr_data     (write_word),
     .rd_data     (bank_data[0]),
-    .bist_en     (bist_en),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_compare(bist_compare),
-    .bist_expect (bist_expect),
-    .bist_clear  (bist_clear),
+    .bist_en     (bist_en[0]),
+    .bist_write  (bist_write[0]),
+    .bist_read   (bist_read[0]),
+    .bist_addr   (bist_addr[0]),
+    .bist_data   (bist_data[0]),
+    .bist_compare(bist_compare[0]),
+    .bist_expect (bist_expect[0]),
+    .bist_clear  (bist_clear[0]),
     .bist_fail   (bist_fail[0])
   );
 
@@ -211,14 +211,14 @@ module delay_profile
     .addr        (bank_addr[1]),
     .wr_data     (write_word),
     .rd_data     (bank_data[1]),
-    .bist_en     (bist_en),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_compare(bist_compare),
-    .bist_expect (bist_expect),
-    .bist_clear  (bist_clear),
+    .bist_en     (bist_en[1]),
+    .bist_write  (bist_write[1]),
+    .bist_read   (bist_read[1]),
+    .bist_addr   (bist_addr[1]),
+    .bist_data   (bist_data[1]),
+    .bist_compare(bist_compare[1]),
+    .bist_expect (bist_expect[1]),
+    .bist_clear  (bist_clear[1]),
     .bist_fail   (bist_fail[1])
   );
 
@@ -233,14 +233,14 @@ module delay_profile
     .addr        (bank_addr[2]),
     .wr_data     (write_word),
     .rd_data     (bank_data[2]),
-    .bist_en     (bist_en),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_compare(bist_compare),
-    .bist_expect (bist_expect),
-    .bist_clear  (bist_clear),
+    .bist_en     (bist_en[2]),
+    .bist_write  (bist_write[2]),
+    .bist_read   (bist_read[2]),
+    .bist_addr   (bist_addr[2]),
+    .bist_data   (bist_data[2]),
+    .bist_compare(bist_compare[2]),
+    .bist_expect (bist_expect[2]),
+    .bist_clear  (bist_clear[2]),
     .bist_fail   (bist_fail[2])
   );
 
@@ -255,14 +255,14 @@ module delay_profile
     .addr        (bank_addr[3]),
     .wr_data     (write_word),
     .rd_data     (bank_data[3]),
-    .bist_en     (bist_en),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_compare(bist_compare),
-    .bist_expect (bist_expect),
-    .bist_clear  (bist_clear),
+    .bist_en     (bist_en[3]),
+    .bist_write  (bist_write[3]),
+    .bist_read   (bist_read[3]),
+    .bist_addr   (bist_addr[3]),
+    .bist_data   (bist_data[3]),
+    .bist_compare(bist_compare[3]),
+    .bist_expect (bist_expect[3]),
+    .bist_clear  (bist_clear[3]),
     .bist_fail   (bist_fail[3])
   );
 

@@ -14,9 +14,9 @@ module mbist
   output logic                     bist_write,
   output logic                     bist_read,
   output logic [RAM_ADDR_BITS-1:0] bist_addr,
-  output logic [RAM_DATA_BITS-1:0] bist_data,
+  output logic [1:0]               bist_pattern,
   output logic                     bist_compare,
-  output logic [RAM_DATA_BITS-1:0] bist_expect,
+  output logic [1:0]               bist_expect_pattern,
   output logic                     bist_clear,
   output logic                     bist_done,
   output logic                     bist_running
@@ -52,6 +52,7 @@ module mbist
   logic [1:0]               compare_pipe;
   logic [1:0]               expect_even;
   logic [1:0]               expect_odd;
+  logic                     drain_second;
 
   // bring bist_run into clk
   sync_2ff #(.GROUP(GROUP_BIST)) u_run_sync (
@@ -93,18 +94,20 @@ module mbist
   assign even_bit = background ^ invert;
   assign odd_bit = invert;
 
-  // drive the broadcast bus
+  // drive the row stages
   assign bist_en = state == CLEAR || state == MARCH || state == GAP || state == DRAIN;
   assign bist_write = state == MARCH && (element == 3'd0 || (element != 3'd5 && step));
   assign bist_read = state == MARCH && (element == 3'd5 || (element != 3'd0 && !step));
   assign bist_addr = descending ? ~count : count;
-  assign bist_data = {(RAM_DATA_BITS / 2){odd_bit, even_bit}};
+  assign bist_pattern = {odd_bit, even_bit};
   assign bist_clear = state == CLEAR;
   assign bist_running = state != IDLE;
 
   // compare two cycles after the read
+  // The row stages delay every control by one cycle, so the wrappers see
+  // read and compare in the same relation.
   assign bist_compare = compare_pipe[1];
-  assign bist_expect = {(RAM_DATA_BITS / 2){expect_odd[1], expect_even[1]}};
+  assign bist_expect_pattern = {expect_odd[1], expect_even[1]};
 
   // step through the March
   // The gate is open in reset too, because simulation applies the
@@ -128,6 +131,7 @@ module mbist
       compare_pipe <= 2'b00;
       expect_even <= 2'b00;
       expect_odd <= 2'b00;
+      drain_second <= 1'b0;
     end else if (start) begin
       state <= CLEAR;
       element <= 3'd0;
@@ -136,6 +140,7 @@ module mbist
       step <= 1'b0;
       bist_done <= 1'b0;
       compare_pipe <= 2'b00;
+      drain_second <= 1'b0;
     end else begin
       compare_pipe <= {compare_pipe[0], bist_read};
       expect_even <= {expect_even[0], even_bit};
@@ -169,8 +174,13 @@ module mbist
           state <= MARCH;
         end
 
+        // Stay two cycles, one of them for the row stages, so that the last
+        // compare has reached every fail bit when done rises.
         DRAIN: begin
-          state <= EXIT;
+          drain_second <= 1'b1;
+          if (drain_second) begin
+            state <= EXIT;
+          end
         end
 
         EXIT: begin
