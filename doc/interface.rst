@@ -434,12 +434,12 @@ The next dwell starts immediately after the last symbol.
 
 The peak detector reads the finished profile while the next dwell runs. The
 next dwell writes delay 0 of the profile 385 sample periods (5,775 cycles)
-after the dwell end, and the worst case, all 15 users ending in one sample
-period, needs 3,840 profile reads. Users that end in one sample period share their
-phase within a symbol, so their banks see no update for the next 384 sample
-periods, and the scans finish in time. Users whose dwells end a few sample
-periods apart while others update their banks can exceed the deadline in
-the worst alignment; this case is not covered by a bound.
+after the dwell end. The scans always finish in time. In the worst
+alignment of the dwell ends, where every other user is scanned first and
+profile updates of other users slow the scans, the last scan reads delay 0
+for the second time 4,586 cycles after its dwell end, 1,188 cycles before
+the overwrite. The derivation is in the specification, section Scan
+deadline.
 
 Throughput
 ----------

@@ -302,6 +302,85 @@ n + 1 words long and is taken if the fill in the cycle the list completes
 plus n + 1 is at most 16. A word that leaves the FIFO in that cycle is not
 credited.
 
+Scan deadline
+~~~~~~~~~~~~~
+
+A scan reads the finished profile while the user's next dwell already
+runs. The next dwell writes delay 0 in the slot where p mod 512 = 384, 385
+sample periods after the dwell end, and one more delay in every period
+after that. With the write in cycle t + 2 and ``scan_request`` in cycle
+t + 3 of their slots, delay 0 is overwritten 385 x 15 - 1 = 5,774 cycles
+after the request. The second pass must read every entry before that. A
+scan gets at least 8 grants in every 15 cycles (see below), and the writes
+advance by one entry in 15 cycles, so the deadline is met when the second
+pass reads delay 0 before cycle 5,774.
+
+The bound follows from the profile's access pattern:
+
+* An update reads its bank in cycle t and writes it in cycle t + 2. The
+  first symbol of a dwell only writes. The users of one bank are four slots
+  apart, so their accesses never meet, and a bank with m users that read
+  and write has 15 - 2m free cycles in each period. Periods longer than 15
+  cycles add free cycles but no updates, so 15-cycle periods are the worst.
+* A user updates only in segment 3 of each symbol, the 128 periods up to
+  p mod 512 = 511, and not at all in the 384 periods after its dwell end.
+* A scan takes 256 grants. Only the other users of its bank (three, or two
+  in bank 3) and the first-symbol writes of its own user can take its
+  cycles, so it lasts 480 cycles at most. Fifteen scans last 7,200 cycles
+  at most, less than one symbol (7,680 cycles), so the peak detector is
+  idle at least once per symbol and scans nobody twice while a user waits.
+  The last user to be scanned waits for 14 scans at most.
+* A scan is slowed by another user of its bank only while that user is in
+  the last symbol of its dwell and has not ended yet. Such a user is
+  scanned later, so in each bank the first scan can be slowed by three
+  users, the next by two, then one, then none. A user that is not scanned
+  ahead adds at most 2 of every 15 cycles in which its bank is scanned
+  (about 190 cycles), less than the 256 cycles its scan would add.
+
+A scan slowed by m users lasts 256 x 15 / (15 - 2m) cycles. The RTL
+scans the lowest pending user first, so only user 14 (bank 2) can wait for
+all 14 other scans, and its own first pass is not slowed because the other
+users of its bank have ended:
+
+.. code-block:: text
+
+   slowed     m = 3: 426.7 - 256 = 170.7   m = 2: 93.1   m = 1: 39.4 cycles
+   banks 0, 1 (four scans each)   2 x (170.7 + 93.1 + 39.4)  =   606.4
+   banks 2, 3 (three scans each)  2 x (93.1 + 39.4)          =   265.0
+   first read 2 + 14 x 256 + 606.4 + 265.0                   = 4,457.4
+   read       delay 0 of the second pass, 128 grants later     4,586
+   margin     5,774 - 4,586                                  = 1,188 cycles (79 periods)
+
+The specification lets the detector scan in any order. If a user of bank
+3 were scanned last, banks 0 to 2 would take four scans each (909.6
+cycles slowed) and bank 3 two (39.4), and the margin would still be at
+least 5,774 - 4,663 = 1,111 cycles. The deadline therefore holds for any
+order, any alignment of the dwell ends, any DWELL values, late words and
+restarts (a restarted user writes its profile 384 periods after its start
+at the earliest). A full report FIFO does not hold a scan back.
+
+The ``scan_deadline`` case of the testbench reaches this alignment. In
+each bank the users end their dwells in the order of their scans, over 246
+periods. User 14 ends in the first of them, together with user 10, and is
+scanned last:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - scans in order (cycles)
+   * - 0
+     - 0 (427), 8 (349), 4 (296), 12 (256)
+   * - 1
+     - 5 (427), 9 (348), 1 (296), 13 (256)
+   * - 2
+     - 10 (351), 2 (296), 6 (256), then 14
+   * - 3
+     - 7 (349), 11 (294), 3 (256)
+
+The port monitors (see Verification) measure 1,188 cycles between the
+second-pass read of user 14's delay 0 and the next dwell's write of it.
+
 Register port
 ~~~~~~~~~~~~~
 
@@ -927,7 +1006,9 @@ handshake limits on every access, and is run once per ``+test`` argument
        started at exactly one boundary
    * - ``dwell``
      - DWELL changed mid-dwell (2, 0, 2), each running dwell keeps its
-       length, a noise-only user sends a summary word alone
+       length, a noise-only user sends a summary word alone, then the
+       ``scan_deadline`` case: 15 dwell ends in the worst alignment of the
+       scan deadline, every list as the model gives it
    * - ``resets``
      - first accepted word at the third clk edge after rst_n, then each
        reset alone and all three together while samples flow
@@ -944,6 +1025,117 @@ handshake limits on every access, and is run once per ``+test`` argument
      - reset values, USER_OFFSET limit, random accesses against a register
        model, ESHIFT 15 and a threshold above 2\ :sup:`24` - 1
 
+``signoff`` allows twelve runs, so a run can carry a second case. The
+``dwell`` run starts the ``scan_deadline`` case after its own, from a new
+core and port reset, and the watchdog restarts with each case. In that
+case every user has its strongest path half a chip before delay 0, so
+delay 0, the first entry that the next dwell writes, is reported at rank 0.
+``tests/gen_cases.py`` makes sure that the list of every user changes if
+the second pass reads delay 0 after the next dwell's first write. A scan
+that misses the deadline therefore shows as a list that differs from the
+model's, and the run ends with ``$error``. The alignment itself is derived
+in section Scan deadline.
+
+Port monitors
+~~~~~~~~~~~~~
+
+``signoff`` does not let the testbench reach inside the design, so two
+monitors that watch SRAM wrapper ports are kept in ``tb/port_monitors.sv``,
+outside the bench files of ``design.json``. They are bound into
+``sram_2p`` and ``delay_profile``, report through the testbench's failure
+count and ``$error``, and sum up at the end of each case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - monitor
+     - fails when
+   * - accumulator read after write, in each ``sram_2p``
+     - an address is read while an earlier read of it is in flight, or
+       written back with no read in flight. A read is in flight until the
+       write-back of its address, 15 cycles (one sample period) at most,
+       because the last partial of a symbol is not written back. The
+       write-back follows the read by a few cycles, and the same user and
+       delay come back 1,920 cycles later.
+   * - scan deadline, in ``delay_profile``
+     - the next dwell writes a profile entry before the scan has read it
+       in both passes, counted from ``scan_request``. It reports the
+       entries missed and how late the last read came, and otherwise the
+       tightest margin between the second-pass read and the overwrite.
+
+Each run also fails if the monitors are not bound 8 and 1 times, if the
+accumulator monitor sees no read in a case that expects lists, or if the
+``scan_deadline`` case gives fewer than 15 scans or no overwrite to
+measure. A netlist has neither module, so the monitors run on the RTL
+only. You build and run them with the kit's models:
+
+.. code-block:: text
+
+   K=$PDK_ROOT/ihp-sg13g2/libs.ref
+   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+     --top-module butare_ps_tb --Mdir build/monitors -o bench \
+     $K/sg13g2_stdcell/verilog/sg13g2_udp.v $K/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+     $K/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+     $K/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+     $K/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+     $K/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+     $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+     tb/butare_ps_tb.sv tb/port_monitors.sv
+   build/monitors/bench +test=dwell +period_ns=8.68
+
+Mutants
+~~~~~~~
+
+The mutant check of ``signoff`` catches a mutant when a run fails. These
+survivors of the last draw cannot be caught by a run of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``u_peak.mean_step`` never reset (``peak_detector.sv``)
+     - After a reset the stale steps load the product, mean and threshold
+       registers once more. Every scan loads them again from its own first
+       pass before its second pass judges an entry and before its list is
+       pushed, so no output changes.
+   * - bit 0 of ``u_test_ctrl.stagger`` inverted in the increment
+       (``test_ctrl.sv``)
+     - The counter is held cleared while scan_en is 0.
+   * - scan_en stuck at 0 in the functional enable of
+       ``u_profile.u_pipeline_gate`` (``clock_gate.sv``)
+     - The enable differs only while scan_en is 1.
+   * - rst_n stuck at 0 at the test-mode input of the bypass of
+       ``u_port_core_reset`` (``reset_sync.sv``)
+     - It acts in test mode only, where the reg_clk half of the register
+       port runs on scan_clk. With scan_clk idle, its one effect is an
+       asynchronous clear of the acknowledge synchronizer, which delays an
+       acknowledge pending at test-mode entry by two reg_clk edges after
+       the exit, within the interface's limit.
+   * - bit 14 of row 0 of ``u_acc.u_square_a0_i`` stuck at 0
+       (``squarer.sv``)
+     - The bit is magnitude bit 13 where magnitude bit 0 is 1. A partial
+       is at most 64 x 16 = 1,024 in magnitude, so a coherent sum of four
+       is at most 4,096, and bit 13 is never set.
+   * - ``port_rst_n`` stuck at 1 in ``ack_rst_n`` (``reg_port.sv``)
+     - reg_rst_n clears the request at once, so the core's acknowledge
+       falls within 3 clk cycles (26 ns) and the acknowledge synchronizer
+       is clear two reg_clk edges later, 66 ns after reg_rst_n fell at the
+       latest. The reg_clk half leaves reset 80 ns after reg_rst_n fell at
+       the earliest (60 ns and two reg_clk edges). Until then the
+       synchronizer only holds back a take, which loads the held address
+       and data, and the take that raises the request loads them again.
+
+An RTL run cannot raise scan_en to reach the two scan_en mutants. The RTL
+has no scan multiplexers, so its flops would take their functional inputs
+on the group edges, while the netlist's flops shift their chains, and the
+``gatesim`` check repeats every run on the final netlist. The
+``testmode`` netlist simulation catches both mutants on the RTL
+(``python3 scripts/netlist_sim.py testmode rtl``). With the stagger
+mutant some clock gates never fire in shift and others fire in phases 0
+and 2, and with the enable mutant the profile's pipeline gate fires in
+all four phases.
+
 Not covered yet:
 
 * A frame that wraps without a marked word. The testbench runs are far
@@ -957,8 +1149,7 @@ netlists by the ``gatesim`` check of ``signoff``.
 Open points
 -----------
 
-The scan deadline of 5,775 cycles holds when the users whose dwells end
-together share their phase, because their banks then see no update for
-the next 384 sample periods. Users whose dwells end a few sample periods
-apart, while other users update their banks, can exceed the deadline in
-the worst alignment. No bound for that case has been found so far.
+The port monitors of ``tb/port_monitors.sv`` are not part of the
+``signoff`` bench and no project script runs them yet, so a change that
+breaks the accumulator's read-after-write order is seen only through
+wrong lists in the bench runs.

@@ -106,6 +106,7 @@ module butare_ps_tb;
 
   // failures
   string test = "workload";
+  string case_name = "workload";
   int    errors = 0;
 
   function automatic void fail(string text);
@@ -141,7 +142,7 @@ module butare_ps_tb;
   endfunction
 
   task automatic load_case();
-    string base = {"tests/cases/", test, "/"};
+    string base = {"tests/cases/", case_name, "/"};
     logic [31:0] sum;
 
     foreach (info[i]) info[i] = '0;
@@ -245,6 +246,7 @@ module butare_ps_tb;
   logic [31:0] current [0:7];
   int          current_length = 0;
   int          lists_received = 0;
+  int          list_misses = 0;
   int          words_received = 0;
   int          trial_lists [0:USERS-1];
   logic        last_valid = 1'b0;
@@ -279,22 +281,24 @@ module butare_ps_tb;
     lists_received++;
 
     // run-specific checks on every list
-    if (test == "delays" && user == param[0]) begin
+    if (case_name == "delays" && user == param[0]) begin
       if (current_length < 3
           || !((current[0][24:18] == 7'(param[1]) && current[1][24:18] == 7'(param[2]))
                || (current[0][24:18] == 7'(param[2]) && current[1][24:18] == 7'(param[1]))))
         fail($sformatf("user %0d ranks 0 and 1 not at delays %0d and %0d:%s", user,
                        param[1], param[2], list_text(current, current_length)));
     end
-    if (test == "dwell" && user == param[0] && current[current_length-1][24:18] != 0)
+    if (case_name == "dwell" && user == param[0] && current[current_length-1][24:18] != 0)
       fail($sformatf("noise-only user %0d reports paths:%s", user, list_text(current, current_length)));
 
     if (trial_mode) begin
       trial_lists[user]++;
-      if (user_lists[user] == 0 || !list_matches(user_first[user]))
+      if (user_lists[user] == 0 || !list_matches(user_first[user])) begin
+        list_misses++;
         fail($sformatf("user %0d trial list differs\n  seen    %s\n  expected%s", user,
                        list_text(current, current_length),
                        user_lists[user] ? expected_text(user_first[user]) : " none"));
+      end
       return;
     end
 
@@ -307,6 +311,7 @@ module butare_ps_tb;
       if (!(flags & FLAG_DROPS)) break;
     end
     if (found < 0) begin
+      list_misses++;
       if (user_taken[user] < user_lists[user])
         fail($sformatf("user %0d list %0d differs\n  seen    %s\n  expected%s", user,
                        user_taken[user], list_text(current, current_length),
@@ -693,6 +698,8 @@ module butare_ps_tb;
     random_ready = (flags & FLAG_RANDOM_READY) != 0;
     words_sent = 0;
     stream_done = 1'b0;
+    ops_finished = 0;
+    lists_received = 0;
     fork
       run_ops();
     join_none
@@ -1390,36 +1397,84 @@ module butare_ps_tb;
     note($sformatf("%0d register accesses", accesses));
   endtask
 
+  // end of each case, where extra monitors bound into the design report
+  event case_end;
+
+  task automatic finish_case();
+    -> case_end;
+    @(posedge clk);
+  endtask
+
+  // A profile entry that the next dwell overwrites before the scan's second
+  // pass reads it changes the list, and the case puts a reported path at
+  // delay 0 of every user, the first entry that the next dwell writes.
+  bit deadline_missed = 1'b0;
+
+  task automatic check_scan_deadline(int misses_before);
+    if (list_misses != misses_before || !all_lists_taken()) begin
+      deadline_missed = 1'b1;
+      fail($sformatf("scan deadline: %0d lists of the worst alignment differ from the model's or are missing",
+                     list_misses - misses_before));
+    end else begin
+      note("scan deadline met: every list of the worst alignment matches its finished profile");
+    end
+  endtask
+
   // run selection
   longint run_start_cycle;
+  longint watchdog_end = 0;
+
+  always @(posedge clk)
+    if (watchdog_end > 0 && cycle > watchdog_end) begin
+      $display("BENCH FAIL %s: watchdog in case %s after %0d cycles", test, case_name, cycle - run_start_cycle);
+      $finish;
+    end
+
+  // Starts the next case of a run from a fresh core and port reset. The
+  // bench has twelve runs at most, so a case can follow another in one run.
+  task automatic next_case(input string name, output bit loaded);
+    int errors_before = errors;
+    note($sformatf("case %s done, next case %s", case_name, name));
+    finish_case();
+    case_name = name;
+    load_case();
+    loaded = errors == errors_before;
+    if (!loaded) return;
+    watchdog_end = cycle + longint'(watchdog_cycles);
+    pulse_resets(3'b011, 0.0);
+    repeat (4) @(posedge reg_clk);
+  endtask
 
   initial begin
     int seed = 1;
-    longint watchdog;
 
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    case_name = test;
     note($sformatf("start, clk period %0.2f ns, seed %0d", clk_period, seed));
     load_case();
     if (errors != 0) begin
       $display("BENCH FAIL %s: case files unusable", test);
       $finish;
     end
-
-    watchdog = longint'(watchdog_cycles);
-    fork
-      begin
-        #(real'(watchdog) * clk_period);
-        $display("BENCH FAIL %s: watchdog after %0d cycles", test, watchdog);
-        $finish;
-      end
-    join_none
+    watchdog_end = longint'(watchdog_cycles);
 
     if (errors == 0) initial_reset();
     run_start_cycle = cycle;
     if (errors == 0) case (test)
-      "workload", "delays", "ready", "gaps", "dwell", "frame", "user_ctrl": run_stream();
+      "workload", "delays", "ready", "gaps", "frame", "user_ctrl": run_stream();
+      "dwell": begin
+        int misses_before;
+        bit loaded;
+        run_stream();
+        next_case("scan_deadline", loaded);
+        misses_before = list_misses;
+        if (loaded) begin
+          run_stream();
+          check_scan_deadline(misses_before);
+        end
+      end
       "regreset": run_regreset();
       "boundary": run_trials();
       "resets": begin
@@ -1437,6 +1492,9 @@ module butare_ps_tb;
 
     repeat (20) @(posedge clk);
     $display("FIGURE cycles %0d", cycle - run_start_cycle);
+    finish_case();
+    if (deadline_missed)
+      $error("scan deadline missed: a profile entry overwritten by the next dwell before its scan read changes the list");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test, errors);
     $finish;
