@@ -1161,21 +1161,10 @@ Each run also fails if the monitors are not bound 8 and 1 times, if the
 accumulator monitor sees no read in a case that expects lists, or if the
 ``scan_deadline`` case gives fewer than 15 scans or no overwrite to
 measure. A netlist has neither module, so the monitors run on the RTL
-only. You build and run them with the kit's models:
-
-.. code-block:: text
-
-   K=$PDK_ROOT/ihp-sg13g2/libs.ref
-   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-     --top-module butare_ps_tb --Mdir build/monitors -o bench \
-     $K/sg13g2_stdcell/verilog/sg13g2_udp.v $K/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-     $K/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-     $K/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-     $K/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-     $K/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-     $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
-     tb/butare_ps_tb.sv tb/port_monitors.sv
-   build/monitors/bench +test=dwell +period_ns=8.68
+only. ``scripts/port_monitors.sh`` builds the testbench with them and the
+kit's models in Verilator and runs all 12 runs of ``design.json``, and CI
+runs it. On the current RTL the dwell run reports the tightest entry read
+1,188 cycles before the next dwell wrote it.
 
 Mutants
 ~~~~~~~

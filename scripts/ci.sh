@@ -35,6 +35,7 @@ step() {
 function_job=$!
 
 step model_tests python3 -m pytest -q model/test_model.py
+step port_monitors scripts/port_monitors.sh
 step flow_to_global_place make ci-flow
 step detailed_place make place
 step signoff_early make early
