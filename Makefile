@@ -286,7 +286,7 @@ early: $(BUILD)/place.done
 # floorplan targets on the placed database and the flow's settings
 check-floorplan: $(BUILD)/place.done
 	@echo "== floorplan check ($(VARIANT))"
-	$(ODB_PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
+	$(ODB_PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk $(RESULTS)/2_floorplan.odb
 	$(ODB_PYTHON) scripts/check_scan.py $(RESULTS)/3_place.odb $(BUILD)/scan_check.json
 
 # placed timing by mode and unit, and a picture of the placement

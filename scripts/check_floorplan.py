@@ -53,8 +53,8 @@ def name_of(inst):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: check_floorplan.py PLACED.odb flow/config.mk")
+    if len(sys.argv) != 4:
+        sys.exit("usage: check_floorplan.py PLACED.odb flow/config.mk FLOORPLAN.odb")
     checker = Checker()
     settings = read_settings(sys.argv[2])
 
@@ -87,15 +87,26 @@ def main():
                   f"{width:.1f} x {height:.1f} um, ratio {aspect:.3f}")
 
     # utilization over the core
+    # The target is the starting utilization, judged on the floorplan with
+    # the scan flops swapped in. Repair, the test control trees and hold
+    # buffers come later, so the placed figure is reported only.
+    area = lambda inst: inst.getMaster().getWidth() * inst.getMaster().getHeight()  # noqa: E731
     insts = list(block.getInsts())
     macros = [inst for inst in insts if inst.getMaster().isBlock()]
     cells = [inst for inst in insts if not inst.getMaster().isBlock()
              and not inst.getMaster().getName().startswith(PHYSICAL_ONLY)]
-    area = lambda inst: inst.getMaster().getWidth() * inst.getMaster().getHeight()  # noqa: E731
-    used = sum(area(inst) for inst in macros + cells)
-    utilization = 100.0 * used / (core.dx() * core.dy())
-    checker.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-                  f"{utilization:.2f}% for {len(cells)} cells and {len(macros)} macros, target {UTILIZATION}%")
+    placed = 100.0 * sum(area(inst) for inst in macros + cells) / (core.dx() * core.dy())
+    start_db = odb.dbDatabase.create()
+    odb.read_db(start_db, sys.argv[3])
+    start_block = start_db.getChip().getBlock()
+    start_insts = [inst for inst in start_block.getInsts()
+                   if not inst.getMaster().getName().startswith(PHYSICAL_ONLY)]
+    start_core = start_block.getCoreArea()
+    utilization = 100.0 * sum(area(inst) for inst in start_insts) / (start_core.dx() * start_core.dy())
+    checker.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "starting utilization",
+                  f"{utilization:.2f}% for {len(start_insts)} cells and macros at the floorplan, target {UTILIZATION}%")
+    print(f"check_floorplan: placed utilization {placed:.2f}% for {len(cells)} cells and {len(macros)} macros "
+          f"(reported, not judged)")
 
     # macros: rows, orientation, edges
     by_name = {name_of(inst): inst for inst in macros}

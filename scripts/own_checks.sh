@@ -43,7 +43,7 @@ done
 
 # chains, placed utilization and hold buffers
 check scan_chains $odb_python scripts/check_scan.py "$results/6_final.odb" "$out/scan_check.json"
-check utilization $odb_python scripts/check_floorplan.py "$results/3_place.odb" flow/config.mk
+check utilization $odb_python scripts/check_floorplan.py "$results/3_place.odb" flow/config.mk "$results/2_floorplan.odb"
 check hold_buffers $odb_python scripts/hold_buffers.py "$results/6_final.odb"
 
 # clock insertion and skew, shift hold and shift IR at each corner or group
