@@ -83,5 +83,10 @@ export HOLD_SLACK_MARGIN = 0.08
 # routing
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
+# Two rounds of antenna repair after detailed routing. In run R3 a third to
+# fifth round inserted no diode and only rerouted, five minutes each; the
+# routed repair stage repairs antennas again after its own routing.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
 # fill without decap, which breaks Metal1 spacing here
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

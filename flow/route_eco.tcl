@@ -220,11 +220,19 @@ set route_args [list -output_drc $::env(REPORT_DIR)/5_eco_${family}_drc.rpt -or_
 detailed_route {*}$route_args
 
 # repair antennas on the new wires, as the flow's routing step does
+# Each round costs a detailed route, so stop when a round fixes nothing.
 set rounds 0
-while {[check_antennas] && $rounds < 3} {
+set left [check_antennas]
+while {$left && $rounds < 3} {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds
+  set now [check_antennas]
+  if {$now >= $left} {
+    set left $now
+    break
+  }
+  set left $now
 }
 set left [check_antennas -report_file $::env(REPORT_DIR)/5_eco_${family}_antennas.log]
 puts "route_eco: $rounds antenna repair rounds, [expr {$left ? "antenna violations left" : "no antenna violation"}]"
