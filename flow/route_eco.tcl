@@ -96,6 +96,7 @@ if {$family eq "functional"} {
     set changed 0
     set least 1e9
     set most -1e9
+    set late {}
     foreach pin $sram_clocks {
       set ahead [expr {$mean - [get_property $pin arrival_max_rise]}]
       set least [expr {min($least, $ahead)}]
@@ -108,16 +109,25 @@ if {$family eq "functional"} {
         incr trimmed
         set changed 1
       } elseif {$ahead < 0.26} {
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set cell [get_cells -of_objects $driver]
-        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-        if {[string match clk_sram_pad* [get_full_name $cell]] && [llength $loads] == 1} {
-          remove_buffers $cell
-          # the pin now hangs on the pad's input net, whose wires miss it
-          lappend ::rewired [sta::sta_to_db_net [get_nets -of_objects $pin]]
-          set changed 1
-        }
+        dict set late [get_full_name $pin] 1
       }
+    }
+
+    # take out a pad whose every load is a late SRAM clock pin
+    set pads {}
+    dict for {name unused} $late {
+      set net [get_nets -of_objects [get_pins $name]]
+      set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+      if {![string match clk_sram_pad* [get_full_name $cell]]} continue
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength [lmap load $loads {expr {[dict exists $late [get_full_name $load]] ? [continue] : $load}}]]} continue
+      dict set pads [get_full_name $cell] $loads
+    }
+    dict for {name loads} $pads {
+      remove_buffers [get_cells $name]
+      # the pins now hang on the pad's input net, whose wires miss them
+      lappend ::rewired [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+      set changed 1
     }
     puts "route_eco: SRAM clock pins [format %.3f $least] to [format %.3f $most] ns ahead of the flop mean (slow)"
     if {!$changed} break
