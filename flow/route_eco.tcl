@@ -67,6 +67,58 @@ if {$family eq "functional"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# drive what repair_design left over the slew or load limit
+# Its rebuffering fails on some routed nets (RSZ-0075), and run R3 kept 40
+# pins over the slew limit, up to 6.3 ns. A buffer at the driver takes the
+# wire, and one at an SRAM input pin takes the pin.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+if {$family eq "functional"} {
+  set added 0
+  for {set round 0} {$round < 2} {incr round} {
+    set violators [electrical_violators]
+    puts "route_eco: [llength $violators] pins over the slew or load limit"
+    if {![llength $violators]} break
+    set done {}
+    foreach name $violators {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net] || [dict exists $done [get_full_name $net]]} continue
+      dict set done [get_full_name $net] 1
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1 || [get_property $driver is_clock]} continue
+      set driver_cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set load_cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set buffer route_eco_drive_$added
+      if {[[$load_cell getMaster] isBlock] && [get_property $pin direction] eq "input"} {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -buffer_name $buffer -net_name ${buffer}_net \
+          -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+      } elseif {![[$driver_cell getMaster] isBlock]} {
+        set location [$driver_cell getLocation]
+        insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name $buffer -net_name ${buffer}_net \
+          -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+      } else {
+        continue
+      }
+      incr added
+    }
+  }
+  puts "route_eco: $added buffers added for slew and load"
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -77,8 +129,9 @@ proc mean_arrival {pins} {
 
 # hold each SRAM clock pin 0.25 to 0.35 ns ahead of the clk flops' mean
 # The pads that the clock tree step set on placement estimates move with
-# routing, so each pin outside the window at the slow corner gets one pad
-# more, or loses a pad that serves it alone.
+# routing, so each pin too far ahead at the slow corner gets one pad more.
+# A late pin is left as it is: taking out a pad on the routed clock net
+# stopped the incremental global route (GRT-0703) in a trial on run R3.
 if {$family eq "functional"} {
   set flop_clocks [all_registers -clock clk -edge_triggered -clock_pins]
   set sram_clocks {}
@@ -90,13 +143,11 @@ if {$family eq "functional"} {
     }
   }
   set trimmed 0
-  set ::rewired {}
   for {set round 0} {$round < 3} {incr round} {
     set mean [mean_arrival $flop_clocks]
     set changed 0
     set least 1e9
     set most -1e9
-    set late {}
     foreach pin $sram_clocks {
       set ahead [expr {$mean - [get_property $pin arrival_max_rise]}]
       set least [expr {min($least, $ahead)}]
@@ -108,27 +159,9 @@ if {$family eq "functional"} {
           -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
         incr trimmed
         set changed 1
-      } elseif {$ahead < 0.26} {
-        dict set late [get_full_name $pin] 1
       }
     }
 
-    # take out a pad whose every load is a late SRAM clock pin
-    set pads {}
-    dict for {name unused} $late {
-      set net [get_nets -of_objects [get_pins $name]]
-      set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-      if {![string match clk_sram_pad* [get_full_name $cell]]} continue
-      set loads [get_pins -of_objects $net -filter "direction == input"]
-      if {[llength [lmap load $loads {expr {[dict exists $late [get_full_name $load]] ? [continue] : $load}}]]} continue
-      dict set pads [get_full_name $cell] $loads
-    }
-    dict for {name loads} $pads {
-      remove_buffers [get_cells $name]
-      # the pins now hang on the pad's input net, whose wires miss them
-      lappend ::rewired [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
-      set changed 1
-    }
     puts "route_eco: SRAM clock pins [format %.3f $least] to [format %.3f $most] ns ahead of the flop mean (slow)"
     if {!$changed} break
   }
@@ -211,11 +244,6 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
-  }
-}
-if {[info exists ::rewired]} {
-  foreach net $::rewired {
-    dict set touched [$net getName] $net
   }
 }
 dict for {name net} $touched {
