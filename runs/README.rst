@@ -91,3 +91,13 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - 0 (main deck), LVS clean
      - 2,608,798 with macros
      - ``r2_signoff.rst``
+   * - R3
+     - b27419b (routed repair of 041a6b7)
+     - GDS and flow reports, no sign-off (flow trial on R2's RTL)
+     - -2.834 (flow, extracted as sign-off)
+     - -26.81
+     - 0.034
+     - 0
+     - not run
+     - not counted
+     - ``r3_flow_trial.rst``
