@@ -13,13 +13,16 @@ foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p
 }
 read_db $::env(INPUT)
 set ::clock_tree_built 1
+# The last pass, final, repairs func and bist again on the wires of both
+# earlier passes, because the test pass moves the register port's root and
+# both passes reroute nets that their own timing had only estimated.
 set family $::env(MODES)
-if {$family eq "functional"} {
+if {$family in {functional final}} {
   source sdc/func.sdc
 } elseif {$family eq "test"} {
   source sdc/shift.sdc
 } else {
-  error "route_eco: MODES must be functional or test, not $family"
+  error "route_eco: MODES must be functional, test or final, not $family"
 }
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
@@ -213,7 +216,7 @@ if {$family eq "test"} {
 # repair setup, then hold, in each mode of the family
 # bist differs from func only in bist_run, and capture from shift only in
 # where scan_en is held, so the case analysis is switched here.
-if {$family eq "functional"} {
+if {$family in {functional final}} {
   foreach {mode value} {func 0 bist 1} {
     set_case_analysis $value $bist_run
     repair_timing -setup -setup_margin 0.15 -repair_tns 100
