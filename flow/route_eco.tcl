@@ -86,7 +86,7 @@ proc electrical_violators {} {
   }
   return [lsort -unique $pins]
 }
-if {$family eq "functional"} {
+if {$family in {functional final}} {
   set added 0
   for {set round 0} {$round < 2} {incr round} {
     set violators [electrical_violators]
