@@ -776,10 +776,13 @@ The profile SRAMs are flush with the east core edge. The macros' signal
 pins lie on their south edge in R0, so rows 1 and 2 face each other across
 a channel of 110 um (``ROUTING_CHANNEL``), and rows 3 and 4 across another.
 Every macro has a keep-out of 10 um in front of and behind its pin edge
-(``MACRO_HALO``) and of 2 um at its sides (``MACRO_SIDE_HALO``). Neighbours
-in a row stand 60 um apart (``MACRO_GAP``), so that the rows in each gap
-carry 56 um of rail and reach a TopMetal1 strap of both supplies. The main
-sizes follow, as first planned with gaps of 20 um:
+(``MACRO_HALO``) and at its sides (``MACRO_SIDE_HALO``), and neighbours in
+a row stand 60 um apart (``MACRO_GAP``). The rows in each gap then carry
+40 um of rail, which meets a TopMetal1 strap of one supply only in the west
+gaps. The other supply reaches them through a short strap piece, which
+gives the block's worst VSS drop. A side keep-out of 2 um removed that
+(run R4) but broke via rules where a strap met the longer rails part way.
+The main sizes follow, as first planned with gaps of 20 um:
 
 .. code-block:: text
 
