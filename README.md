@@ -11,67 +11,87 @@ the chip's TAP loads.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of run R2 (see `runs/`). The SRAMs stand in four
-rows of three on the north, south and east edges, the window, code unit and
-filters fill the west strip, and the peak detector sits by the east report
-pins.
+The picture is the GDS of run R4, the release run (see `runs/`). The SRAMs
+stand in four rows of three on the north, south and east edges, the window,
+code unit and filters fill the west strip, and the peak detector sits by
+the east report pins.
 
 ## Status
 
-The block is not signed off. Run R2 (flow of commit a00917d) rebuilt it
-from synthesis to GDS and ran every check of `signoff` and the project's
-own checks. What they still miss is listed in `signoff/pending` and below.
+**The block is not signed off.** Release 1.0 is commit 67b2a5c, built by
+one `make signoff` from a clean checkout (run R4). Its sign-off verdict is
+SIGNOFF FAIL with 23 checks passed, and `signoff run --release` on the same
+build also fails (`runs/r4_release.rst`). Setup is met in every mode and
+corner. Each miss stands in `signoff/pending` with its figure and the
+attempts made, and the changes that followed R4 are named there.
 
-RTL freeze: the RTL is frozen at commit 89f71cf. From there on an RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit 89f71cf. The accumulator pipeline
+of each antenna and the BIST row stages were added after freeze for R2's
+setup misses, with an independent review (`doc/design_review.rst`).
 
 Figures name the run in `runs/` that gave them.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| cells (buffers and ties aside) | about 33,000 | 37,072 in the flow's synthesis (33,765 in a standalone Yosys mapping) | R2, S1 |
+| cells (buffers and ties aside) | about 33,000 | 37,278 logic cells and 9,212 registers in the flow's synthesis | R4 |
 | FILTER_CHIPS | 32 to 64 | 64 | S1 |
-| throughput | 2,000 partials per 1,000 cycles | 2,000 | R2 (bench workload) |
-| utilization at placement | 52% | 52.89% | R2 |
-| die | 1.6:1 | 2,774.88 x 1,751.40 um | R2 |
-| setup, slow corner, func, routed | 0 ns | -2.706 ns, 27 endpoints (accumulator read-add, BIST compare) | R2 |
-| hold, func, three corners | 0 ns | -0.056 ns, 1 endpoint (an SRAM data input) | R2 |
-| setup and hold, shift and capture | 0 ns | shift setup -2.63 ns (scan_en to clock-gate enables), hold -0.36 ns (clk to reg_clk paths on one scan clock), removal -0.13 ns | R2 |
-| shift hold per group, Q to SI | 0 ns | slow 0.184 / 0.156 / 0.271 / 0.260, fast 0.027 / 0.011 / 0.037 / 0.041 ns | R2 |
-| clock insertion, slow | 3.0 ns | 2.649 ns | R2 |
-| clock skew, every clk pin, slow | 0.6 ns | 0.517 ns | R2 |
-| SRAM clock ahead of the flop mean, slow | 0.25 to 0.35 ns (plan) | 0.168 to 0.353 ns | R2 |
-| static IR per rail, workload | 1.6% | VDD 0.93%, VSS 1.46% at 96.4 mW (typical corner, workload window) | R2 |
-| shift IR per group at 1.25 x, 50% toggle | 2% | worst 1.485% (group 3, VSS); 0.55 / 0.54 / 0.65 / 1.49% | R2 (estimate: typical corner, flow SPEF) |
-| hold buffers | under 8% of cell area | 0.34% | R2 |
-| scan chains | 16, within 5% | 16 of 558 to 570 flops, four groups of 2,248 / 2,237 / 2,235 / 2,277 | R2 |
-| DRC, LVS | clean | clean (main DRC deck; extra rule sets left out above 10,000 cells, as at a release) | R2 |
-| BIST and scan netlist simulations | pass | pass (BIST with port faults, reset from X, test mode, scan shift) | R2 |
-| bench, coverage, mutants | 12 runs under 40 s, 90%, 26/30 and 14/20 | 12 pass; 99.10% lines, 98.37% branches; 26/30 and 18/20 | R2 |
+| throughput | 2,000 partials per 1,000 cycles | 2,000 | R4 (bench workload) |
+| starting utilization | 52% | 52.32% at the floorplan; 53.18% placed, 56.07% routed (sign-off's count) | R4 |
+| die | 1.6:1, at most 4,860,000 um2 | 2,774.88 x 1,751.40 um, 4,859,925 um2 | R4 |
+| setup, every mode, slow corner | 0 ns | func and bist +0.263 ns, shift and capture +0.409 ns | R4 |
+| hold, every mode and corner | 0 ns | func and bist -0.117 ns (slow), -0.024 ns (fast) on 6 SRAM data inputs; shift and capture +0.239 (slow), +0.053 ns (fast) | R4 |
+| flow's slack against sign-off's | within 25 ps | equal in every mode and corner | R4 |
+| shift hold per group, Q to SI | 0.03 ns margin | slow 0.239 / 0.302 / 0.288 / 0.313, fast 0.072 / 0.064 / 0.084 / 0.086 ns | R4 |
+| clock insertion, slow | 3.0 ns | 2.259 to 2.789 ns (fast 0.984 to 1.265) | R4 |
+| clock skew, every clk pin | 0.6 ns | 0.530 ns slow, 0.281 ns fast | R4 |
+| SRAM clock ahead of the flop mean, slow | 0.25 to 0.35 ns (plan) | 0.155 to 0.303 ns | R4 |
+| slew, load, fanout | Liberty's limits | 7 pins over the slew limit (2.574 ns against 2.507), 6 over the load limit (345 fF against 300) | R4 |
+| antenna ratio | kit's rules | clean | R4 |
+| static IR per rail, workload | 1.6% | VDD 0.92%, VSS 0.97% at 97.5 mW (typical corner) | R4 |
+| shift IR per group at 1.25 x, 50% toggle | 2% | VDD / VSS 0.54 / 0.56, 0.51 / 0.52, 0.66 / 0.68, 0.98 / 0.94% | R4 (estimate: typical corner) |
+| hold buffers | under 8% of cell area | 1.05% | R4 |
+| scan chains | 16, within 5% | 572 to 580 flops, groups of 2,288 / 2,293 / 2,290 / 2,318 | R4 |
+| DRC, LVS | clean | LVS clean; 50 DRC markers at one SRAM gap (main deck) | R4 |
+| BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | R4 |
+| bench, coverage, mutants | 12 runs, 90%, survivors explained | 12 pass; 99.17% lines, 98.44% branches; 26/30 and 18/20, six survivors explained in `doc/spec.rst` | R4 |
+
+Each group's shift hold and shift IR:
+
+| group | shift hold slow (ns) | shift hold fast (ns) | shift power at 1.25 x (mW) | shift IR VDD | shift IR VSS |
+| --- | --- | --- | --- | --- | --- |
+| 0 | 0.239 | 0.072 | 29.4 | 0.54% | 0.56% |
+| 1 | 0.302 | 0.064 | 25.7 | 0.51% | 0.52% |
+| 2 | 0.288 | 0.084 | 29.2 | 0.66% | 0.68% |
+| 3 | 0.313 | 0.086 | 31.7 | 0.98% | 0.94% |
+
+Shift IR figures are estimates at the typical corner (run R4).
+
+### Release notes
+
+Release 1.0 is commit 67b2a5c. Against R2 it brings the accumulator
+pipeline of each antenna and the BIST row stages, the outline fixed at
+freeze, buffer trees for scan_en and test_mode, read data flops at their
+SRAM pins, repair in all four modes with extraction as sign-off does it,
+antenna repair after every routing step, the register port's root balanced
+on the routed database, and per-corner views. The hand-off views, timing,
+IR and simulation excerpts are in `runs/r4_handoff.rst`.
 
 ### What is open
 
-- Setup in func misses by 2.71 ns on the accumulator's read-add path and the
-  BIST compare, which runs from one controller to the wrappers of all 12
-  SRAMs. The routed repair recovers part of it (from -2.66 to -1.38 ns on
-  its own parasitics) but not the rest.
-- The flow repairs timing in func and bist only. In shift, scan_en reaches
-  the clock-gate enables 2.63 ns late, and the clk to reg_clk paths of the
-  register port, which are false in func, miss hold by 0.36 ns on the one
-  scan clock. These need a repair pass with the test constraints.
-- 92 pins break the slew limit (worst 6.24 ns, on test_mode's fanout), 43
-  break the load limit, and 10 nets rerouted by the routed repair break the
-  antenna rule, since that stage repairs no antennas yet.
-- The register port's root is 0.74 ns from the core root's mean in the test
-  modes after routing (limit 0.6 ns).
-- R2's final database had 445 nets renamed by hand after a naming clash in
-  the trunk script, which is now fixed; the block has not been rebuilt since
-  (`runs/r2_signoff.rst`).
-- The kit's extra DRC rule sets are left out, as a release does above
-  10,000 cells: two of them did not finish in two hours on one thread.
-- A dwell-end scan has no deadline bound when users in different phases end
-  a few sample periods apart while others update.
-- Each miss is listed in `signoff/pending` with its figure.
+- Func and bist hold at six SRAM data inputs, -0.117 ns at the slow corner.
+  A third routed repair pass, which repairs func and bist after the test
+  pass, followed R4.
+- Seven pins just over the slew limit and six over the load limit. The
+  last routed pass now buffers them as the first does.
+- 50 DRC markers where a VSS strap met the rail ends of one SRAM gap after
+  the side keep-out was narrowed to 2 um for the IR drop; the keep-out is
+  back at 10 um.
+- SRAM clock pins 0.155 to 0.303 ns ahead of the flop mean, against the
+  plan's 0.25 to 0.35 ns.
+- The crossings entry for the chain that ends on a register port flop, and
+  the recorded figures, are renewed after R4.
+- The kit's extra DRC rule sets are left out, as at every run above 10,000
+  cells.
 
 ## Repository
 
@@ -103,8 +123,9 @@ The test command is
 
     make ci
 
-which runs the model tests, `signoff run signoff/butare_ps.toml --only
-lock,design,bench,coverage,mutants`, the flow through global and detailed
+which runs the model tests, the testbench with its port monitors
+(`scripts/port_monitors.sh`, Verilator), `signoff run signoff/butare_ps.toml
+--only lock,design,bench,coverage,mutants`, the flow through global and detailed
 placement with its constraint, macro and supply checks, `signoff run
 --early` on the placed database, and the floorplan and scan chain checks.
 It ends with a line `N passed, N failed`. `.ci/run` installs the Python
@@ -115,16 +136,21 @@ The whole sign-off is
     make signoff
 
 which builds the block from synthesis to GDS (clock tree, global route,
-detailed route, routed repair, fill), writes the hand-off views to
-`build/views/base/` (GDS, LEF, Liberty at the slow, fast and typical
-corners, netlist, SPEF and one SDC for each mode), runs `signoff run
+detailed route, routed repair, fill), extracts it at each corner as
+sign-off does and writes the flow's timing report for each mode and corner
+to `build/reports/base/`, writes the hand-off views to `build/views/base/`
+(GDS, LEF, Liberty at the slow, fast and typical corners, each written in
+a session of its own, netlist, SPEF at each corner and one SDC for each
+mode), runs `signoff run
 signoff/butare_ps.toml` with every check in every mode and corner, and then
 `scripts/own_checks.sh`: scan chains, placed utilization, hold-buffer area,
 clock insertion and skew at each corner, shift hold per group at each
 corner, shift IR per group, and the BIST, four-state reset, test-mode and
-scan shift netlist simulations. Run R2 took about 80 minutes on 8 threads.
+scan shift netlist simulations. Run R4 took 102 minutes on 8 threads
+(`runs/r4_release.rst`). `python3 scripts/excerpts.py base NAME OUT.rst`
+then writes the hand-off excerpts of the run into `runs/`.
 
 Single stages: `make synth`, `floorplan`, `global-place`, `place`, `cts`,
-`global-route`, `route`, `eco`, `final`, `views`. Every stage reruns when
+`global-route`, `route`, `eco`, `final`, `reports`, `views`. Every stage reruns when
 the content of its inputs changes. Results go to `build/`, which is best
 made a link to a folder outside the checkout.
