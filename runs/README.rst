@@ -101,3 +101,13 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - not run
      - not counted
      - ``r3_flow_trial.rst``
+   * - R4
+     - 67b2a5c (release 1.0, clean checkout)
+     - GDS, views and whole sign-off, SIGNOFF FAIL with 23 checks passed
+     - +0.263
+     - 0.00
+     - -0.117
+     - 0
+     - 50 (main deck, one SRAM gap), LVS clean
+     - 1,107,112 without macros
+     - ``r4_release.rst``, ``r4_handoff.rst``
