@@ -8,9 +8,9 @@ feed its clocks and run its test set-up through the chip's TAP. The ports
 and registers are specified in ``interface.rst`` and the structure in
 ``spec.rst``. This guide adds what the chip needs around them.
 
-Figures measured on a build name the run in ``runs/`` that gave them. The
-figures marked (run R2) are those of the last routed run and will be
-replaced by those of the release run.
+Figures measured on a build name the run in ``runs/`` that gave them.
+Those marked (run R4) come from the release run, which built release 1.0
+(``runs/r4_release.rst``).
 
 Outline
 -------
@@ -52,7 +52,7 @@ south edge. Within a bus, bit 0 is the southmost or westmost pin.
 
    * - edge
      - ports, in order
-     - position (um, run R2)
+     - position (um, run R4)
    * - west
      - ``smp_data[0]`` to ``smp_data[15]``
      - 1,627.08 to 1,687.14
@@ -160,35 +160,34 @@ therefore split per rail: the block takes the drop it measures, and the
 chip must keep its own drop, at 1.25 times the block's current, within
 what is left.
 
-At the workload's power of 96.4 mW (run R2, estimate at the typical
-corner) each rail carries 80.3 mA, or 100.4 mA at 1.25 times:
+At the workload's power of 97.5 mW (run R4, estimate at the typical
+corner) each rail carries 81.2 mA, or 101.5 mA at 1.25 times:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block at the workload (run R2)
-     - block at 1.25 times (run R2)
-     - left for the chip at 1.25 times (run R2)
-     - chip resistance to the six pins (run R2)
+     - block at the workload (run R4)
+     - block at 1.25 times (run R4)
+     - left for the chip at 1.25 times (run R4)
+     - chip resistance to the six pins (run R4)
    * - VDD
-     - 0.93% (11.2 mV)
-     - 1.16% (14.0 mV)
-     - 0.84% (10.0 mV)
+     - 0.915% (11.0 mV)
+     - 1.144% (13.7 mV)
+     - 0.856% (10.3 mV)
      - 0.10 ohm at most
    * - VSS
-     - 1.46% (17.5 mV)
-     - 1.83% (21.9 mV)
-     - 0.17% (2.1 mV)
-     - 0.021 ohm at most
+     - 0.966% (11.6 mV)
+     - 1.207% (14.5 mV)
+     - 0.793% (9.5 mV)
+     - 0.094 ohm at most
 
 These figures rest on the power at the typical corner alone, so they are
-estimates at the other corners. VSS leaves the chip little room, and the
-release run's figures set the final split.
+estimates at the other corners.
 
-Scan shift draws less. The worst group reaches 1.485% on VSS at 1.25
-times its shift power of 24.6 mW (group 3, run R2), which leaves 0.515%
-(6.2 mV) at 25.6 mA. This is an estimate at the typical corner with 50%
+Scan shift draws less. The worst group reaches 0.984% on VDD at 1.25
+times its shift power of 25.3 mW (group 3, run R4), which leaves 1.016%
+(12.2 mV) at 26.4 mA. This is an estimate at the typical corner with 50%
 data toggle, so the functional figures above bind.
 
 Clocks
@@ -223,45 +222,48 @@ buffer and the test clock mux (``u_test_ctrl/u_clk_mux``), which selects
 scan_clk in test mode, before the block's trunk and tree. reg_clk passes a
 mux of its own (``u_test_ctrl/u_reg_clk_mux``). Its root is delayed on
 purpose, so that the register port's flops meet the core's flops when
-scan_clk drives both.
+scan_clk drives both. The register port's 79 reg_clk pins see 3.140 to
+3.255 ns of insertion delay at the slow corner and 1.333 to 1.385 ns at
+the fast corner (run R4, ``scripts/clock_report.tcl``).
 
 Balance the chip's clock trees against the mean arrival of each clock at
-the block's registers, measured from the port:
+the block's port registers, measured from the port:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - modes
-     - slow (ns, run R2)
-     - typical (ns, run R2)
-     - fast (ns, run R2)
+     - slow (ns, run R4)
+     - typical (ns, run R4)
+     - fast (ns, run R4)
    * - clk
      - func, bist
-     - 2.452
-     - 1.578
-     - 1.086
+     - 2.440
+     - 1.569
+     - 1.080
    * - reg_clk
      - func, bist
-     - 3.695
-     - 2.327
-     - 1.579
+     - 3.065
+     - 1.931
+     - 1.305
    * - tck
      - every mode
-     - 0.552
-     - 0.348
-     - 0.231
+     - 0.512
+     - 0.322
+     - 0.215
    * - scan_clk
      - shift, capture
-     - 3.979
-     - 2.469
-     - 1.622
+     - 4.214
+     - 2.605
+     - 1.706
 
-These are the sign-off means of run R2. Over every clk pin, SRAMs
-included, the insertion delay runs from 2.132 to 2.649 ns with 0.517 ns of
-skew at the slow corner, and from 0.954 to 1.252 ns with 0.298 ns at the
-fast corner (run R2, ``scripts/clock_report.tcl``). The target is 3.0 ns
-at the slow corner. The Liberty views of each corner carry the built
+These are the sign-off means of run R4. Over every clk pin, SRAMs
+included, the insertion delay runs from 2.259 to 2.789 ns with 0.530 ns of
+skew at the slow corner, and from 0.984 to 1.265 ns with 0.281 ns at the
+fast corner (run R4, ``scripts/clock_report.tcl``). The target for clk is
+3.0 ns at the slow corner. The script takes late arrivals, with the
+constraints' 5% derate. The Liberty views of each corner carry the built
 figures.
 
 Port timing
@@ -322,11 +324,10 @@ In shift and capture, clk and reg_clk are inputs of the deselected mux
 legs and take the scan_clk budget too. In func and bist, scan_clk takes the
 tck budget, although no path starts from it there.
 
-The register port's flops are clocked late in the test modes, so its
-inputs miss hold there. In run R2 ``reg_addr[11]`` misses by 0.235 ns at
-the slow corner and 0.118 ns at the fast corner in shift and capture.
-Until that is repaired, the tester must hold the ``reg_*`` inputs that
-long after the scan_clk edge.
+In run R4 every port meets setup and hold at the slow and fast corners
+in every mode. The least hold slack is 0.083 ns at an input
+(``scan_in[1]``) and 0.075 ns at an output (``reg_rdata[27]``), both in
+shift and capture at the fast corner.
 
 Resets
 ------
@@ -354,9 +355,10 @@ take effect. The three resets may be asserted and released in any order.
 
 tdr_trst_n clears the test data register at once, even with tdr_tck
 stopped, so test_mode and bist_run fall to 0. A BIST run that has started
-goes on to its end, because only the rising edge of bist_run acts. The
-minimum lengths of rst_n and reg_rst_n cover two periods of reg_clk, the
-slower functional clock.
+goes on to its end, because only the rising edge of bist_run acts. It
+keeps the SRAMs until done rises, so wait for done before you use them
+functionally. The minimum lengths of rst_n and reg_rst_n cover two
+periods of reg_clk, the slower functional clock.
 
 Test set-up
 -----------
@@ -424,34 +426,39 @@ Update-DR decodes. The register is 15 bits long with bit 0 nearest
 The fail bits are captured without a synchronizer. They settle before
 done rises and hold until the next run, and done reaches the capture two
 ``tdr_tck`` edges late, so a capture that shows done 1 shows settled fail
-bits.
+bits. The first capture after a run is started again is the exception
+(see Memory BIST).
 
 Memory BIST
 ~~~~~~~~~~~
 
 BIST runs March C- on all 12 SRAMs at once, with two data backgrounds.
-Counted from the first rising edge of clk that sees bist_run at 1, done
-rises after
+Counted from the rise of bist_run at the block, done rises after
 
 .. code-block:: text
 
-   N = 2 + 1 + 1 + 20 W + (2 x 6 - 1) + 2 + P clk cycles
+   N = 2 + 1 + 1 + 20 W + (2 x 6 - 1) + 2 + 1 clk cycles
 
-for the synchronizer, the start, the clear cycle, 10 operations a word of
-March C- on W = 512 words in each of two backgrounds, one cycle between
-each two of the 12 elements, and the compare latency of 2 cycles. P is
-the number of register stages on the BIST bus between the controller and
-the SRAM wrappers, each of which adds a drain cycle. With P = 0, as in
-the RTL of run R2, N is 10,257 cycles (89.0 us at 115.2 MHz).
+for the synchronizer, the cycle in which the synchronized bist_run rises,
+the clear cycle, 10 operations a word of March C- on W = 512 words in
+each of two backgrounds, one cycle between each two of the 12 elements,
+two drain cycles (one of them for the row stage between the controller
+and the SRAM wrappers) and the exit cycle. N is 10,258 cycles, of which
+10,256 follow the synchronized bist_run.
 
 1. Clear CTRL bit 0 through the register port, because BIST owns the
    SRAMs while it runs.
 2. Shift test_mode 0 and bist_run 1 into the test data register and
    update it. BIST starts on the rising edge of bist_run, so bist_run must
    have been 0 before.
-3. Wait at least N + 1 clk cycles after the update, and capture no
-   earlier than the third rising edge of ``tdr_tck`` after that. You can
-   also poll done, in bit 2 of a capture or bit 16 of the BIST register.
+3. Wait at least 10,260 clk cycles (89.1 us at 115.2 MHz) after the
+   update, and capture no earlier than the third rising edge of
+   ``tdr_tck`` after that. Check that done, bit 2 of a capture or bit 16
+   of the BIST register, is 1 before you read the fail bits. If you poll
+   done, ignore it in the first capture after the update. The two
+   ``tdr_tck`` flops that carry done can still hold the 1 of the previous
+   run while the new run has cleared the fail bits, which reads as a
+   pass.
 4. Read the fail bits, bits 14:3 of a capture or bits 11:0 of the BIST
    register. A 0 is a pass.
 5. Shift bist_run 0. Done and the fail bits hold until the next run.
@@ -464,8 +471,8 @@ in four shift groups. Group g holds chains 4g to 4g+3 and is clocked on
 scan_clk edge k after scan_en rises when k modulo 4 is g, counting the
 first edge as 0. Every chain therefore moves one bit per four
 edges, and a load of the longest chain of L flops takes 4L edges. In run
-R2 the 8,997 scanned flops formed chains of 558 to 570 flops, the longest
-in group 3, so a load takes 2,280 edges (45.6 us at 20 ns).
+R4 the 9,189 scanned flops formed chains of 572 to 580 flops, the longest
+in group 3, so a load takes 4 x 580 = 2,320 edges (46.4 us at 50 MHz).
 
 1. Shift test_mode 1 and bist_run 0 into the test data register and
    update it, with ``scan_clk`` held low. In test mode scan_clk clocks
@@ -498,29 +505,36 @@ the figures of a run from these folders into a record in ``runs/``.
    * - view
      - files
      - content
+     - size (run R4)
    * - GDS
      - ``butare_ps.gds``
      - layout, SRAM cells included
+     - 90.8 MB
    * - LEF
      - ``butare_ps.lef``
      - abstract: size, signal and supply pins, obstruction on Metal1 to
        TopMetal1
+     - 28.4 kB
    * - netlist
      - ``butare_ps.v``
      - Verilog, with the scan chains stitched
+     - 7.2 MB
    * - Liberty
      - ``butare_ps_slow.lib``, ``butare_ps_typ.lib``,
        ``butare_ps_fast.lib``
      - timing model in functional mode, with the built clock tree
+     - 138 kB each
    * - SPEF
      - ``butare_ps_slow.spef``, ``butare_ps_typ.spef``,
        ``butare_ps_fast.spef``
      - parasitics of the final layout
+     - 60.7 MB each
    * - SDC
      - ``butare_ps_func.sdc``, ``butare_ps_shift.sdc``,
        ``butare_ps_capture.sdc``, ``butare_ps_bist.sdc``
      - constraints of one mode, with the port budgets resolved against
        the built tree
+     - 75, 765, 80 and 75 kB
 
 Each Liberty view is written in an OpenROAD session of its own corner,
 from the extracted netlist of that corner and from constraints without a
@@ -554,18 +568,16 @@ The kit has no fast SRAM view at -40 C, so the fast corner uses the one at
 Not signed off
 --------------
 
-The block is routed and streamed (run R2) but not signed off. Every check
+The block is routed and streamed (run R4) but not signed off. Every check
 that still misses is listed with its figure in ``signoff/pending``. These
 matter to the chip:
 
-* Setup in func and bist misses by 2.706 ns at the slow corner, on the
-  accumulator's read-add path and the BIST compare (run R2).
-* In shift, scan_en reaches the clock-gate enables 2.63 ns late, and hold
-  misses by 0.36 ns on the register port's clk to reg_clk paths (run R2).
-* 92 pins break the slew limit, the worst on the fanout of test_mode, and
-  43 break the load limit (run R2).
-* The register port's flops sit 0.628 ns from scan_clk's mean in shift and
-  capture, against 0.6 ns (run R2).
-* A dwell-end scan can miss its deadline when users whose dwells end a
-  few sample periods apart meet updates on their banks (``spec.rst``, Open
-  points).
+* Hold in func and bist misses by 0.117 ns at the slow corner, at six SRAM
+  data inputs of the accumulator on paths from its sum registers, and by
+  0.024 ns at the fast corner (run R4).
+* 7 pins break the slew limit (2.574 ns against 2.507 ns) and 6 break the
+  load limit (345 fF against 300 fF) at the slow corner (run R4).
+* The layout has 50 DRC markers (TopVia1 width and space, Metal5 notch)
+  at one gap between SRAMs, at x = 1,590 um (run R4).
+* The SRAM clock pins are 0.155 to 0.303 ns ahead of the flop mean at the
+  slow corner, against the planned 0.25 to 0.35 ns (run R4).
