@@ -11,9 +11,19 @@ The clone was made at commit 7aa9b95. Before its routed repair stage
 started, the clone was moved to commit 67b2a5c, which changes
 ``flow/route_eco.tcl`` only (slew and load buffers after repair_design, and
 no SRAM clock pad taken out after routing). Every earlier stage has the
-same inputs at both commits, so the run is that of 67b2a5c. Sign-off
-verdict: SIGNOFF FAIL, 23 checks passed. The hand-off excerpts are in
-``r4_handoff.rst``.
+same inputs at both commits, so the run is that of 67b2a5c. The hand-off
+excerpts are in ``r4_handoff.rst``. The two verdicts:
+
+.. code-block:: text
+
+   make signoff:
+   SIGNOFF FAIL butare_ps (not signed off): 23 passed; failed: crossings, antenna, drc, clocks, record; open: slack, electrical
+   signoff run signoff/butare_ps.toml --release (same build, 4 jobs, 33 minutes):
+   SIGNOFF FAIL butare_ps (not signed off): 23 passed; failed: crossings, antenna, drc, slack, clocks, electrical, record
+
+The release run fails the open items too, since a release admits none.
+Antenna and clocks fail only because their pending rows had nothing left
+under them.
 
 Run time by stage
 -----------------
