@@ -74,13 +74,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after synthesis and stitched into chains at placement"
 
-# The chain that holds the register port's reg_clk flops ends on one of them
-# (which one follows the placement),
+# The chain that holds the register port's reg_clk flops ends on one of them,
 # so in the functional modes its scan_out shows a reg_clk register on a port
-# timed against clk. The tester reads scan_out only in the test modes.
+# timed against clk. The tester reads scan_out only in the test modes. Which
+# flop ends the chain follows the placement (access_wdata in R2, access_addr
+# in R4, another in R5), so the entry names the unit.
 [[crossing]]
 scheme = "other"
-from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write", "u_reg_port/rdata_hold"]
+from = ["u_reg_port.*"]
 to = ["scan_out*"]
 modes = ["func", "bist"]
 reason = "scan_out is observed only in shift and capture, where both clock roots carry scan_clk"
