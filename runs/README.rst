@@ -111,3 +111,13 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - 50 (main deck, one SRAM gap), LVS clean
      - 1,107,112 without macros
      - ``r4_release.rst``, ``r4_handoff.rst``
+   * - R5
+     - f742ef1 (clean checkout)
+     - GDS, views and sign-off, SIGNOFF FAIL with 23 checks passed
+     - +0.174
+     - 0.00
+     - -0.105
+     - 0
+     - 0 (main deck), LVS clean
+     - not counted
+     - ``r5_after_release.rst``
