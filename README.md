@@ -78,18 +78,21 @@ IR and simulation excerpts are in `runs/r4_handoff.rst`.
 
 ### What is open
 
-- Func and bist hold at six SRAM data inputs, -0.117 ns at the slow corner.
-  A third routed repair pass, which repairs func and bist after the test
-  pass, followed R4.
-- Seven pins just over the slew limit and six over the load limit. The
-  last routed pass now buffers them as the first does.
-- 50 DRC markers where a VSS strap met the rail ends of one SRAM gap after
-  the side keep-out was narrowed to 2 um for the IR drop; the keep-out is
-  back at 10 um.
+Run R5 (commit f742ef1, also from a clean checkout) followed the release
+with the fixes below; its figures are in `runs/r5_after_release.rst`.
+
+- Func and bist hold at SRAM data inputs: -0.117 ns on 6 endpoints in R4,
+  -0.105 ns on 1 in R5 after a third routed repair pass.
+- A few pins over the slew and load limits (7 and 4 to 7 in R5), and 3
+  clock pins at 156 ps of slew at the typical corner in R5.
+- The side keep-out of the SRAMs trades DRC against IR: 2 um gave VSS
+  0.97% but 50 DRC markers at one SRAM gap (R4), 10 um gives clean DRC but
+  VSS 1.86%, over the limit (R5). A strap pair placed inside each gap has
+  not been tried.
 - SRAM clock pins 0.155 to 0.303 ns ahead of the flop mean, against the
   plan's 0.25 to 0.35 ns.
-- The crossings entry for the chain that ends on a register port flop, and
-  the recorded figures, are renewed after R4.
+- The crossings entry of the chain that ends on a register port flop now
+  names the unit, and the recorded figures are not renewed.
 - The kit's extra DRC rule sets are left out, as at every run above 10,000
   cells.
 
