@@ -72,7 +72,7 @@ $(BUILD)/route.inputs: $(BUILD)/global_route.inputs FORCE
 	$(call stamp,$<,)
 
 $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
-	$(call stamp,$< flow/route_eco.tcl flow/extract.tcl,)
+	$(call stamp,$< flow/route_eco.tcl flow/extract.tcl flow/set_rc.tcl,)
 
 $(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
 	$(call stamp,$<,)
@@ -183,7 +183,7 @@ $(BUILD)/route.done: $(BUILD)/route.inputs $(BUILD)/global_route.done
 # $(1) is the mode family, $(2) and $(3) the databases in and out, $(4) the parasitics.
 define route_eco
 	INPUT=$(2) OUTPUT=$(3) MODES=$(1) SPEF_PREFIX=$(4) REPORT_DIR=$(BUILD) \
-	  DONT_USE_CELLS="$(DONT_USE_CELLS)" FASTROUTE_TCL=flow/fastroute.tcl \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" FASTROUTE_TCL=flow/fastroute.tcl LAYER_PARASITICS_FILE=flow/set_rc.tcl \
 	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
 	  openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) -log $(LOGS)/5_2_route_eco_$(1).log flow/route_eco.tcl > /dev/null \
 	  || { tail -20 $(LOGS)/5_2_route_eco_$(1).log; exit 1; }

@@ -776,12 +776,16 @@ The profile SRAMs are flush with the east core edge. The macros' signal
 pins lie on their south edge in R0, so rows 1 and 2 face each other across
 a channel of 110 um (``ROUTING_CHANNEL``), and rows 3 and 4 across another.
 Every macro has a keep-out of 10 um in front of and behind its pin edge
-(``MACRO_HALO``) and at its sides (``MACRO_SIDE_HALO``), and neighbours in
-a row stand 60 um apart (``MACRO_GAP``). The rows in each gap then carry
-40 um of rail, which meets a TopMetal1 strap of one supply only in the west
-gaps. The other supply reaches them through a short strap piece, which
-gives the block's worst VSS drop. A side keep-out of 2 um removed that
-(run R4) but broke via rules where a strap met the longer rails part way.
+(``MACRO_HALO``) and of 31 um at its sides (``MACRO_SIDE_HALO``), and
+neighbours in a row stand 60 um apart (``MACRO_GAP``). The side keep-outs
+of two neighbours overlap, so the gaps hold no rows and no cells and serve
+as routing passages between the channels and the central band. Rows in a
+gap would be too short to meet a TopMetal1 strap of each supply at the
+strap pitch of 77.08 um: with a side keep-out of 10 um their VSS rail hung
+on a short strap piece and gave the block's worst VSS drop (1.86%, run R5),
+and with 2 um the straps met the rail ends part way and their via stacks
+broke TopVia1 and Metal5 rules (run R4).
+
 The main sizes follow, as first planned with gaps of 20 um:
 
 .. code-block:: text
@@ -793,7 +797,9 @@ The main sizes follow, as first planned with gaps of 20 um:
 
 The three columns are each snapped down to the 0.48 um site, so the west
 strip can lose up to about 1.4 um more. With the row lost as described
-above, the central band comes to 586.80 um.
+above, the central band comes to 586.80 um. With the gaps of 60 um and the side
+keep-out of 31 um, ``flow/place_macros.py`` reports a west strip of
+800.8 um and a central band of 613.3 um on the fixed core.
 
 Regions
 ~~~~~~~

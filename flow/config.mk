@@ -43,12 +43,13 @@ export DIE_AREA = 0 0 2774.880 1751.400
 export CORE_AREA = 17.280 17.640 2757.600 1733.760
 export FLOORPLAN_UTILIZATION = 0.52
 export MACRO_HALO = 10
-# A 2 um side keep-out let the rows of the 60 um SRAM gaps reach a strap of
-# each supply (VSS drop 0.97% against 1.46%, run R4), but the strap over
-# the west gap then met the rail ends part way, and its via stacks broke
-# TopVia1 and Metal5 rules (50 markers at x = 1,590 um). No strap offset
-# puts both supplies wholly inside both gaps at this pitch.
-export MACRO_SIDE_HALO = 10
+# The side keep-out closes the 60 um gaps between neighbouring SRAMs to
+# cells, and they stay routing passages. Rows in a gap are too short to meet
+# a strap of each supply at this pitch: with a 10 um keep-out their VSS hung
+# on a short strap piece (VSS drop 1.86%, run R5), and with 2 um the strap
+# met the rail ends part way and broke TopVia1 and Metal5 rules (50 markers,
+# run R4).
+export MACRO_SIDE_HALO = 31
 export ROUTING_CHANNEL = 110
 export MACRO_GAP = 60
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl

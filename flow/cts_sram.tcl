@@ -39,9 +39,12 @@ proc ::cts_sram::run {} {
   ::cts_trunk::balance
   legalize
 
-  # Each SRAM clock pin is held this far ahead of the mean register latency,
-  # in the middle of the window that the read path needs.
-  set offset 0.30
+  # Each SRAM clock pin is held this far ahead of the mean register latency.
+  # The plan's window is 0.25 to 0.35 ns. Routing moved the SRAM pins 0.023
+  # to 0.149 ns (median 0.048) later against the registers than these
+  # placement estimates (run R5), so the target sits above the window's
+  # middle, and the routed repair mends the pins that still leave it.
+  set offset 0.33
   set step 0.1
   for {set round 1} {$round <= 3} {incr round} {
     lassign [clock_pins] flops srams

@@ -416,11 +416,12 @@ proc ::cts_trunk::build {} {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set halo [$inst getHalo]
-    set grow [expr {$halo eq "NULL" ? 0 : [microns [$halo xMax]]}]
+    set grow_x [expr {$halo eq "NULL" ? 0 : [microns [$halo xMax]]}]
+    set grow_y [expr {$halo eq "NULL" ? 0 : [microns [$halo yMax]]}]
     set x0 [microns [$box xMin]]
-    lappend keepouts [list [expr {$x0 - $grow}] [expr {[microns [$box yMin]] - $grow}] \
-      [expr {[microns [$box xMax]] + $grow}] [expr {[microns [$box yMax]] + $grow}]]
-    set macro_left [expr {min($macro_left, $x0 - $grow)}]
+    lappend keepouts [list [expr {$x0 - $grow_x}] [expr {[microns [$box yMin]] - $grow_y}] \
+      [expr {[microns [$box xMax]] + $grow_x}] [expr {[microns [$box yMax]] + $grow_y}]]
+    set macro_left [expr {min($macro_left, $x0 - $grow_x)}]
   }
   if {![llength $keepouts]} {
     error "cts_trunk: no macros found, so the trunk has no channels to follow"

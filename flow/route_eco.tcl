@@ -25,7 +25,10 @@ if {$family in {functional final}} {
   error "route_eco: MODES must be functional, test or final, not $family"
 }
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+# The repairs aim 10% under the Liberty's default slew limit (2.507 ns at
+# the slow corner), so that rerouting leaves margin.
+set_max_transition 2.26 [current_design]
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 
@@ -51,8 +54,22 @@ foreach inst [$block getInsts] {
 # and min RC for the fast one
 read_spef -corner slow $::env(SPEF_PREFIX)_slow.spef
 read_spef -corner fast $::env(SPEF_PREFIX)_fast.spef
+# Each net that a repair below changes is estimated again from placement.
+# Without a source, a net cut by a new buffer kept the extracted wire of the
+# whole net and the new net had none: hold read +0.031 ns at an SRAM data
+# input behind such a buffer in run R5's last pass, and -0.105 ns once
+# rerouted and extracted. Nets left alone keep their extracted wires.
+est::set_parasitics_src placement
 report_slack "$family modes, routed"
 
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+      lappend sram_clocks $pin
+    }
+  }
+}
 set bist_run [get_pins -of_objects [get_nets bist_run] -filter "direction == output"]
 set test_mode [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
 global_route -start_incremental
@@ -60,14 +77,18 @@ global_route -start_incremental
 # repair slew and load with the mode nets free
 # repair_design leaves a net alone while case analysis holds it, and
 # test_mode alone drives the clock muxes, the reset bypasses and every SRAM
-# wrapper from one flop (5.9 ns of slew in run R1).
-if {$family eq "functional"} {
+# wrapper from one flop (5.9 ns of slew in run R1). Every pass repairs 10%
+# under the limits, since rerouting after the last pass lengthened nets: run
+# R5 closed with 7 pins over the slew limit and 4 over the load limit.
+if {$family in {functional final}} {
   unset_case_analysis $test_mode
   unset_case_analysis $bist_run
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 $test_mode
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
 }
 
 # drive what repair_design left over the slew or load limit
@@ -86,11 +107,11 @@ proc electrical_violators {} {
   }
   return [lsort -unique $pins]
 }
-if {$family in {functional final}} {
-  set added 0
+proc drive_violators {when} {
+  global added
   for {set round 0} {$round < 2} {incr round} {
     set violators [electrical_violators]
-    puts "route_eco: [llength $violators] pins over the slew or load limit"
+    puts "route_eco: $when, [llength $violators] pins over the slew or load limit"
     if {![llength $violators]} break
     set done {}
     foreach name $violators {
@@ -119,8 +140,10 @@ if {$family in {functional final}} {
       incr added
     }
   }
-  puts "route_eco: $added buffers added for slew and load"
+  puts "route_eco: $when, $added buffers added for slew and load so far"
 }
+set added 0
+drive_violators "before timing repair"
 
 proc mean_arrival {pins} {
   set sum 0.0
@@ -130,44 +153,92 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# split clock nets whose far sinks see a slow edge
+# The typical corner's limit of 150 ps is about 183 ps at the slow corner.
+# A leaf buffer that the tree builder left 250 um from its five sinks gave
+# them 156 ps (run R5). A buffer among the sinks takes the wire's load.
+if {$family eq "functional"} {
+  set slow_clocks {}
+  foreach pin [concat [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] $sram_clocks] {
+    if {[get_property $pin slew_max] > 0.165} {
+      dict set slow_clocks [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  set split 0
+  foreach name [dict keys $slow_clocks] {
+    set net [get_nets $name]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+      set box [[sta::sta_to_db_pin $load] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_16 -buffer_name clk_split_$split -net_name clk_split_${split}_net \
+      -location [list $x $y]
+    puts "route_eco: clock net $name split at ([format %.1f $x], [format %.1f $y]) for [llength $loads] loads"
+    incr split
+  }
+  puts "route_eco: $split clock nets split at their sinks"
+}
+
 # hold each SRAM clock pin 0.25 to 0.35 ns ahead of the clk flops' mean
 # The pads that the clock tree step set on placement estimates move with
-# routing, so each pin too far ahead at the slow corner gets one pad more.
-# A late pin is left as it is: taking out a pad on the routed clock net
+# routing. A pin too far ahead at the slow corner gets one pad more. A pin
+# too late has the pads on its path stepped up one size at a time, which
+# shortens their wires' edges; taking out a pad on the routed clock net
 # stopped the incremental global route (GRT-0703) in a trial on run R3.
 if {$family eq "functional"} {
   set flop_clocks [all_registers -clock clk -edge_triggered -clock_pins]
-  set sram_clocks {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
-        lappend sram_clocks $pin
-      }
-    }
-  }
+  set pad_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
   set trimmed 0
-  for {set round 0} {$round < 3} {incr round} {
+  set upsized 0
+  for {set round 0} {$round < 4} {incr round} {
     set mean [mean_arrival $flop_clocks]
     set changed 0
     set least 1e9
     set most -1e9
+    set stepped {}
     foreach pin $sram_clocks {
       set ahead [expr {$mean - [get_property $pin arrival_max_rise]}]
       set least [expr {min($least, $ahead)}]
       set most [expr {max($most, $ahead)}]
-      if {$ahead > 0.34} {
+      if {$ahead > 0.35} {
         set name clk_sram_trim_$trimmed
         set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
         insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name ${name}_net \
           -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
         incr trimmed
         set changed 1
+      } elseif {$ahead < 0.26} {
+        # the nearest pad on the pin's path that can still step up
+        set node $pin
+        for {set depth 0} {$depth < 6} {incr depth} {
+          set driver [get_pins -quiet -of_objects [get_nets -of_objects $node] -filter "direction == output"]
+          if {[llength $driver] != 1} break
+          set cell [get_cells -of_objects $driver]
+          set cell_name [get_full_name $cell]
+          if {![string match clk_sram_* $cell_name]} break
+          if {[dict exists $stepped $cell_name]} break
+          set index [lsearch $pad_sizes [get_property $cell ref_name]]
+          if {$index >= 0 && $index + 1 < [llength $pad_sizes]} {
+            replace_cell $cell [lindex $pad_sizes [expr {$index + 1}]]
+            dict set stepped $cell_name 1
+            incr upsized
+            set changed 1
+            break
+          }
+          set node [get_pins -of_objects $cell -filter "direction == input"]
+        }
       }
     }
-
     puts "route_eco: SRAM clock pins [format %.3f $least] to [format %.3f $most] ns ahead of the flop mean (slow)"
     if {!$changed} break
   }
+  puts "route_eco: $trimmed SRAM clock pads added, $upsized pad size steps"
 }
 
 # balance the register port's root against the core's in the test modes
@@ -220,7 +291,14 @@ if {$family in {functional final}} {
   foreach {mode value} {func 0 bist 1} {
     set_case_analysis $value $bist_run
     repair_timing -setup -setup_margin 0.15 -repair_tns 100
+    drive_violators "$mode after setup repair"
+    # SRAM inputs are repaired to 0.12 ns more hold margin: in run R5 the
+    # last pass read +0.031 ns at an SRAM data input on its estimated wires,
+    # and the extracted result was -0.105 ns. A pin's uncertainty replaces
+    # the clock's 0.05 ns (sdc/butare_ps.sdc).
+    set_clock_uncertainty -hold 0.17 $sram_clocks
     repair_timing -hold -hold_margin 0.03
+    set_clock_uncertainty -hold 0.05 $sram_clocks
     report_slack "$mode after repair"
   }
   set_case_analysis 0 $bist_run
@@ -231,9 +309,11 @@ if {$family in {functional final}} {
   unset_case_analysis [get_pins -hierarchical */SCE]
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  drive_violators "capture after setup repair"
   repair_timing -hold -hold_margin 0.05
   report_slack "capture after repair"
 }
+report_checks -path_delay min -group_path_count 8 -format end -digits 3
 detailed_placement
 
 # reroute every net whose cells are new, moved, flipped or resized
