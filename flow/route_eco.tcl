@@ -25,9 +25,11 @@ if {$family in {functional final}} {
   error "route_eco: MODES must be functional, test or final, not $family"
 }
 set_propagated_clock [all_clocks]
-# The repairs aim 10% under the Liberty's default slew limit (2.507 ns at
-# the slow corner), so that rerouting leaves margin.
-set_max_transition 2.26 [current_design]
+# The repairs drive every net to 1.5 ns of slew at the slow corner, 60% of
+# the Liberty's default limit (2.507 ns). The worst setup path of runs R6
+# and R7 spent 1.75 to 1.89 ns in one o21ai_1 on a 0.15 pF wire at 2.2 to
+# 2.4 ns of slew, which the repairs left alone under the full limit.
+set_max_transition 1.5 [current_design]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
@@ -63,10 +65,14 @@ est::set_parasitics_src placement
 report_slack "$family modes, routed"
 
 set sram_clocks {}
+set ::sram_inputs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
       lappend sram_clocks $pin
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && is_clock == 0"] {
+      lappend ::sram_inputs $pin
     }
   }
 }
@@ -78,23 +84,28 @@ global_route -start_incremental
 # repair_design leaves a net alone while case analysis holds it, and
 # test_mode alone drives the clock muxes, the reset bypasses and every SRAM
 # wrapper from one flop (5.9 ns of slew in run R1). Every pass repairs 10%
-# under the limits, since rerouting after the last pass lengthened nets: run
-# R5 closed with 7 pins over the slew limit and 4 over the load limit.
+# under the slew limits and 20% under the load limits, since rerouting after
+# the last pass lengthened nets: run R5 closed with 7 pins over the slew
+# limit and 4 over the load limit, and R7 with one flop output at 355 fF
+# that its last pass had estimated under 270 fF.
 if {$family in {functional final}} {
   unset_case_analysis $test_mode
   unset_case_analysis $bist_run
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 10 -cap_margin 20
   set_case_analysis 0 $test_mode
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 10 -cap_margin 20
 }
 
 # drive what repair_design left over the slew or load limit
 # Its rebuffering fails on some routed nets (RSZ-0075), and run R3 kept 40
 # pins over the slew limit, up to 6.3 ns. A buffer at the driver takes the
 # wire, and one at an SRAM input pin takes the pin.
+# SRAM inputs count from 0.5 ns, 84% of their own limit of 0.595 ns at the
+# slow corner: an SRAM enable pin read 0.626 ns after the last reroute of
+# run R7.
 proc electrical_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -no_line_splits
@@ -103,6 +114,11 @@ proc electrical_violators {} {
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name]} {
       lappend pins $name
+    }
+  }
+  foreach pin $::sram_inputs {
+    if {[get_property $pin slew_max] > 0.5} {
+      lappend pins [get_full_name $pin]
     }
   }
   return [lsort -unique $pins]
@@ -188,15 +204,17 @@ if {$family eq "functional"} {
 # hold each SRAM clock pin 0.25 to 0.35 ns ahead of the clk flops' mean
 # The pads that the clock tree step set on placement estimates move with
 # routing. A pin too far ahead at the slow corner gets one pad more. A pin
-# too late has the pads on its path stepped up one size at a time, which
-# shortens their wires' edges; taking out a pad on the routed clock net
-# stopped the incremental global route (GRT-0703) in a trial on run R3.
+# too late has the pads on its path stepped up one size a round, nearest
+# first, which sharpens the edges on their routed wires: the pads of the
+# latest SRAM in run R5 took 0.18 ns more after routing than on placement
+# estimates. Taking out a pad on the routed clock net stopped the
+# incremental global route (GRT-0703) in a trial on run R3.
 if {$family eq "functional"} {
   set flop_clocks [all_registers -clock clk -edge_triggered -clock_pins]
   set pad_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
   set trimmed 0
   set upsized 0
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 16} {incr round} {
     set mean [mean_arrival $flop_clocks]
     set changed 0
     set least 1e9
@@ -214,24 +232,35 @@ if {$family eq "functional"} {
         incr trimmed
         set changed 1
       } elseif {$ahead < 0.26} {
-        # the nearest pad on the pin's path that can still step up
+        # the pads on the pin's path, nearest first
+        set chain {}
         set node $pin
-        for {set depth 0} {$depth < 6} {incr depth} {
+        for {set depth 0} {$depth < 16} {incr depth} {
           set driver [get_pins -quiet -of_objects [get_nets -of_objects $node] -filter "direction == output"]
           if {[llength $driver] != 1} break
           set cell [get_cells -of_objects $driver]
-          set cell_name [get_full_name $cell]
-          if {![string match clk_sram_* $cell_name]} break
-          if {[dict exists $stepped $cell_name]} break
-          set index [lsearch $pad_sizes [get_property $cell ref_name]]
-          if {$index >= 0 && $index + 1 < [llength $pad_sizes]} {
-            replace_cell $cell [lindex $pad_sizes [expr {$index + 1}]]
-            dict set stepped $cell_name 1
+          if {![string match clk_sram_* [get_full_name $cell]]} break
+          lappend chain $cell
+          set node [get_pins -of_objects $cell -filter "direction == input"]
+        }
+        # step up the nearest pad of the smallest size on it
+        foreach size [lrange $pad_sizes 0 end-1] {
+          set next [lindex $pad_sizes [expr {[lsearch $pad_sizes $size] + 1}]]
+          set found 0
+          foreach cell $chain {
+            if {[get_property $cell ref_name] ne $size} continue
+            if {[dict exists $stepped [get_full_name $cell]]} {
+              set found 1
+              break
+            }
+            replace_cell $cell $next
+            dict set stepped [get_full_name $cell] 1
             incr upsized
             set changed 1
+            set found 1
             break
           }
-          set node [get_pins -of_objects $cell -filter "direction == input"]
+          if {$found} break
         }
       }
     }

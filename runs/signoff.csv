@@ -3,16 +3,16 @@ butare_ps,bench_cycles,55482
 butare_ps,bench_load_end_ns,461207
 butare_ps,bench_load_start_ns,73187
 butare_ps,bench_partials_per_kcycle,2000
-butare_ps,cell_area_um2,1.08525e+06
+butare_ps,cell_area_um2,1.11734e+06
 butare_ps,core_area_um2,4.69236e+06
 butare_ps,die_area_um2,4.85992e+06
 butare_ps,excepted_endpoints,3368
 butare_ps,exceptions,15
-butare_ps,hold_slack_ns,-0.35549
+butare_ps,hold_slack_ns,0.048249
 butare_ps,max_delays_ns,8.68
 butare_ps,period_ns,8.68
-butare_ps,power_mw,96.4026
-butare_ps,setup_slack_ns,-2.70609
-butare_ps,synth_cells,45969
-butare_ps,timed_endpoints,87905
-butare_ps,wire_length_um,3.29862e+06
+butare_ps,power_mw,99.4503
+butare_ps,setup_slack_ns,0.109989
+butare_ps,synth_cells,46394
+butare_ps,timed_endpoints,89816
+butare_ps,wire_length_um,3.34832e+06
