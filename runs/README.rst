@@ -121,3 +121,33 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - 0 (main deck), LVS clean
      - not counted
      - ``r5_after_release.rst``
+   * - R6
+     - 1514653 (working build from the floorplan on)
+     - GDS, views and whole sign-off; SIGNOFF PASS once the stale pending rows were removed (``--record`` run)
+     - +0.110
+     - 0.00
+     - +0.048 (fast)
+     - 0
+     - 0 (main deck), LVS clean
+     - 1,117,340 without macros
+     - ``r6_r8_closure.rst``
+   * - R7
+     - 1514653 (clean checkout)
+     - GDS, views and sign-off, SIGNOFF FAIL with 25 checks passed
+     - -0.117
+     - -0.12
+     - +0.041 (fast)
+     - 0
+     - 0 (main deck), LVS clean
+     - not counted
+     - ``r6_r8_closure.rst``
+   * - R8
+     - 39fb233 (clean checkout)
+     - GDS, views and whole sign-off, SIGNOFF PASS (30 passed)
+     - +0.150
+     - 0.00
+     - +0.053 (fast)
+     - 0
+     - 0 (main deck), LVS clean
+     - 1,121,300 without macros
+     - ``r6_r8_closure.rst``

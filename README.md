@@ -18,12 +18,12 @@ the east report pins.
 
 ## Status
 
-**The block is not signed off.** Release 1.0 is commit 67b2a5c, built by
-one `make signoff` from a clean checkout (run R4). Its sign-off verdict is
-SIGNOFF FAIL with 23 checks passed, and `signoff run --release` on the same
-build also fails (`runs/r4_release.rst`). Setup is met in every mode and
-corner. Each miss stands in `signoff/pending` with its figure and the
-attempts made, and the changes that followed R4 are named there.
+**Run R8 (commit 39fb233, one `make signoff` from a clean checkout) gives
+SIGNOFF PASS, 30 checks passed** (`runs/r6_r8_closure.rst`). Of the
+project's own checks 11 of 12 pass; the clock skew over every clk pin,
+SRAMs included, is 0.676 ns against 0.6 ns and is listed in
+`signoff/pending`. The table below still gives release 1.0's figures (R4)
+where R8 is not named; R8's are in its record.
 
 RTL freeze: the RTL was frozen at commit 89f71cf. The accumulator pipeline
 of each antenna and the BIST row stages were added after freeze for R2's
