@@ -13,16 +13,18 @@ foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p
 }
 read_db $::env(INPUT)
 set ::clock_tree_built 1
-# The last pass, final, repairs func and bist again on the wires of both
-# earlier passes, because the test pass moves the register port's root and
-# both passes reroute nets that their own timing had only estimated.
+# The pass final repairs func and bist again on the wires of both earlier
+# passes, because the test pass moves the register port's root and both
+# passes reroute nets that their own timing had only estimated. The pass
+# again does the same once more, but only where the extracted wires of
+# final miss (see below).
 set family $::env(MODES)
-if {$family in {functional final}} {
+if {$family in {functional final again}} {
   source sdc/func.sdc
 } elseif {$family eq "test"} {
   source sdc/shift.sdc
 } else {
-  error "route_eco: MODES must be functional, test or final, not $family"
+  error "route_eco: MODES must be functional, test, final or again, not $family"
 }
 set_propagated_clock [all_clocks]
 # The repairs drive every net to 1.5 ns of slew at the slow corner, 60% of
@@ -78,6 +80,34 @@ foreach inst [$block getInsts] {
 }
 set bist_run [get_pins -of_objects [get_nets bist_run] -filter "direction == output"]
 set test_mode [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
+
+# The pass again repairs only if func or bist misses setup or hold at either
+# corner on the extracted wires, and otherwise passes the database on. In a
+# trial on run R8's placement (commit cc77dfa), final's own estimate read
+# func setup +0.194 ns and its extracted result -0.020 ns, at three
+# buffers that it had added on nets across an SRAM row.
+if {$family eq "again"} {
+  set missed {}
+  foreach {mode value} {func 0 bist 1} {
+    set_case_analysis $value $bist_run
+    foreach corner {slow fast} {
+      set scene [sta::find_scene $corner]
+      foreach {check min_max} {setup max hold min} {
+        set slack [expr {1e9 * [sta::worst_slack_scene $scene $min_max]}]
+        if {$slack < 0} {
+          lappend missed "$mode $corner $check [format %.3f $slack] ns"
+        }
+      }
+    }
+  }
+  set_case_analysis 0 $bist_run
+  if {![llength $missed]} {
+    puts "route_eco: func and bist met on the extracted wires of final, no repair"
+    write_db $::env(OUTPUT)
+    exit
+  }
+  puts "route_eco: missed on the extracted wires of final: [join $missed {, }]"
+}
 global_route -start_incremental
 
 # repair slew and load with the mode nets free
@@ -88,7 +118,7 @@ global_route -start_incremental
 # the last pass lengthened nets: run R5 closed with 7 pins over the slew
 # limit and 4 over the load limit, and R7 with one flop output at 355 fF
 # that its last pass had estimated under 270 fF.
-if {$family in {functional final}} {
+if {$family in {functional final again}} {
   unset_case_analysis $test_mode
   unset_case_analysis $bist_run
   unset_case_analysis [get_ports scan_en]
@@ -316,7 +346,7 @@ if {$family eq "test"} {
 # repair setup, then hold, in each mode of the family
 # bist differs from func only in bist_run, and capture from shift only in
 # where scan_en is held, so the case analysis is switched here.
-if {$family in {functional final}} {
+if {$family in {functional final again}} {
   foreach {mode value} {func 0 bist 1} {
     set_case_analysis $value $bist_run
     repair_timing -setup -setup_margin 0.15 -repair_tns 100
