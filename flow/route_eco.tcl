@@ -47,6 +47,14 @@ proc report_slack {when} {
   puts "route_eco: $when, setup TNS [format %.2f $tns] ns"
 }
 
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 # record each cell's master, orientation and place before the repair
 set block [ord::get_db_block]
 set before [dict create]
@@ -82,12 +90,21 @@ set bist_run [get_pins -of_objects [get_nets bist_run] -filter "direction == out
 set test_mode [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
 
 # The pass again repairs only if func or bist misses setup or hold at either
-# corner on the extracted wires, and otherwise passes the database on. In a
-# trial on run R8's placement (commit cc77dfa), final's own estimate read
-# func setup +0.194 ns and its extracted result -0.020 ns, at three
-# buffers that it had added on nets across an SRAM row.
+# corner on the extracted wires, or an SRAM clock pin has left its window
+# (below), and otherwise passes the database on. In a trial on run R8's
+# placement (commit cc77dfa), final's own estimate read func setup +0.194 ns
+# and its extracted result -0.020 ns, at three buffers that it had added on
+# nets across an SRAM row; and an SRAM whose clock the first pass had
+# delayed by a pad ended 0.156 ns ahead of the flop mean.
 if {$family eq "again"} {
   set missed {}
+  set flop_mean [mean_arrival [all_registers -clock clk -edge_triggered -clock_pins]]
+  foreach pin $sram_clocks {
+    set ahead [expr {$flop_mean - [get_property $pin arrival_max_rise]}]
+    if {$ahead < 0.25 || $ahead > 0.35} {
+      lappend missed "[get_full_name $pin] [format %.3f $ahead] ns ahead"
+    }
+  }
   foreach {mode value} {func 0 bist 1} {
     set_case_analysis $value $bist_run
     foreach corner {slow fast} {
@@ -102,7 +119,7 @@ if {$family eq "again"} {
   }
   set_case_analysis 0 $bist_run
   if {![llength $missed]} {
-    puts "route_eco: func and bist met on the extracted wires of final, no repair"
+    puts "route_eco: func and bist met and the SRAM clocks in their window on the extracted wires of final, no repair"
     write_db $::env(OUTPUT)
     exit
   }
@@ -191,13 +208,6 @@ proc drive_violators {when} {
 set added 0
 drive_violators "before timing repair"
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
 
 # split clock nets whose far sinks see a slow edge
 # The typical corner's limit of 150 ps is about 183 ps at the slow corner.
@@ -238,8 +248,9 @@ if {$family eq "functional"} {
 # first, which sharpens the edges on their routed wires: the pads of the
 # latest SRAM in run R5 took 0.18 ns more after routing than on placement
 # estimates. Taking out a pad on the routed clock net stopped the
-# incremental global route (GRT-0703) in a trial on run R3.
-if {$family eq "functional"} {
+# incremental global route (GRT-0703) in a trial on run R3. The pass again
+# does the same on the extracted wires of final.
+if {$family in {functional again}} {
   set flop_clocks [all_registers -clock clk -edge_triggered -clock_pins]
   set pad_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
   set trimmed 0
