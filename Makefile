@@ -178,8 +178,8 @@ $(BUILD)/route.done: $(BUILD)/route.inputs $(BUILD)/global_route.done
 	touch $@
 
 # repair on extracted wires, rerouting what it changed, first in func and
-# bist, then in shift and capture, then in func and bist again, once more
-# where that pass's extracted wires miss, then fill cells
+# bist, then in shift and capture, then in func and bist again, then fill
+# cells
 # $(1) is the mode family, $(2) and $(3) the databases in and out, $(4) the parasitics.
 define route_eco
 	INPUT=$(2) OUTPUT=$(3) MODES=$(1) SPEF_PREFIX=$(4) REPORT_DIR=$(BUILD) \
@@ -201,11 +201,8 @@ $(BUILD)/eco.done: $(BUILD)/eco.inputs $(BUILD)/route.done
 	$(call route_eco,test,$(BUILD)/route_functional.odb,$(BUILD)/route_test.odb,$(BUILD)/route_functional)
 	INPUT=$(BUILD)/route_test.odb OUTPUT_PREFIX=$(BUILD)/route_test \
 	  $(ODB_TCL) -log $(LOGS)/5_2_route_test_extract.log flow/extract.tcl > /dev/null
-	$(call route_eco,final,$(BUILD)/route_test.odb,$(BUILD)/route_final.odb,$(BUILD)/route_test)
-	INPUT=$(BUILD)/route_final.odb OUTPUT_PREFIX=$(BUILD)/route_final \
-	  $(ODB_TCL) -log $(LOGS)/5_2_route_final_extract.log flow/extract.tcl > /dev/null
-	$(call route_eco,again,$(BUILD)/route_final.odb,$(RESULTS)/5_2_route.odb,$(BUILD)/route_final)
-	rm -f $(BUILD)/route_functional.odb $(BUILD)/route_test.odb $(BUILD)/route_final.odb $(BUILD)/route_*.spef
+	$(call route_eco,final,$(BUILD)/route_test.odb,$(RESULTS)/5_2_route.odb,$(BUILD)/route_test)
+	rm -f $(BUILD)/route_functional.odb $(BUILD)/route_test.odb $(BUILD)/route_*.spef
 	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 

@@ -13,18 +13,16 @@ foreach {corner cells macros} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p
 }
 read_db $::env(INPUT)
 set ::clock_tree_built 1
-# The pass final repairs func and bist again on the wires of both earlier
-# passes, because the test pass moves the register port's root and both
-# passes reroute nets that their own timing had only estimated. The pass
-# again does the same once more, but only where the extracted wires of
-# final miss (see below).
+# The last pass, final, repairs func and bist again on the wires of both
+# earlier passes, because the test pass moves the register port's root and
+# both passes reroute nets that their own timing had only estimated.
 set family $::env(MODES)
-if {$family in {functional final again}} {
+if {$family in {functional final}} {
   source sdc/func.sdc
 } elseif {$family eq "test"} {
   source sdc/shift.sdc
 } else {
-  error "route_eco: MODES must be functional, test, final or again, not $family"
+  error "route_eco: MODES must be functional, test or final, not $family"
 }
 set_propagated_clock [all_clocks]
 # The repairs drive every net to 1.5 ns of slew at the slow corner, 60% of
@@ -45,14 +43,6 @@ proc report_slack {when} {
   }
   set tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
   puts "route_eco: $when, setup TNS [format %.2f $tns] ns"
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
 }
 
 # record each cell's master, orientation and place before the repair
@@ -88,43 +78,6 @@ foreach inst [$block getInsts] {
 }
 set bist_run [get_pins -of_objects [get_nets bist_run] -filter "direction == output"]
 set test_mode [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
-
-# The pass again repairs only if func or bist misses setup or hold at either
-# corner on the extracted wires, or an SRAM clock pin has left its window
-# (below), and otherwise passes the database on. In a trial on run R8's
-# placement (commit cc77dfa), final's own estimate read func setup +0.194 ns
-# and its extracted result -0.020 ns, at three buffers that it had added on
-# nets across an SRAM row; and an SRAM whose clock the first pass had
-# delayed by a pad ended 0.156 ns ahead of the flop mean.
-if {$family eq "again"} {
-  set missed {}
-  set flop_mean [mean_arrival [all_registers -clock clk -edge_triggered -clock_pins]]
-  foreach pin $sram_clocks {
-    set ahead [expr {$flop_mean - [get_property $pin arrival_max_rise]}]
-    if {$ahead < 0.25 || $ahead > 0.35} {
-      lappend missed "[get_full_name $pin] [format %.3f $ahead] ns ahead"
-    }
-  }
-  foreach {mode value} {func 0 bist 1} {
-    set_case_analysis $value $bist_run
-    foreach corner {slow fast} {
-      set scene [sta::find_scene $corner]
-      foreach {check min_max} {setup max hold min} {
-        set slack [expr {1e9 * [sta::worst_slack_scene $scene $min_max]}]
-        if {$slack < 0} {
-          lappend missed "$mode $corner $check [format %.3f $slack] ns"
-        }
-      }
-    }
-  }
-  set_case_analysis 0 $bist_run
-  if {![llength $missed]} {
-    puts "route_eco: func and bist met and the SRAM clocks in their window on the extracted wires of final, no repair"
-    write_db $::env(OUTPUT)
-    exit
-  }
-  puts "route_eco: missed on the extracted wires of final: [join $missed {, }]"
-}
 global_route -start_incremental
 
 # repair slew and load with the mode nets free
@@ -135,7 +88,7 @@ global_route -start_incremental
 # the last pass lengthened nets: run R5 closed with 7 pins over the slew
 # limit and 4 over the load limit, and R7 with one flop output at 355 fF
 # that its last pass had estimated under 270 fF.
-if {$family in {functional final again}} {
+if {$family in {functional final}} {
   unset_case_analysis $test_mode
   unset_case_analysis $bist_run
   unset_case_analysis [get_ports scan_en]
@@ -208,6 +161,13 @@ proc drive_violators {when} {
 set added 0
 drive_violators "before timing repair"
 
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
 
 # split clock nets whose far sinks see a slow edge
 # The typical corner's limit of 150 ps is about 183 ps at the slow corner.
@@ -248,9 +208,8 @@ if {$family eq "functional"} {
 # first, which sharpens the edges on their routed wires: the pads of the
 # latest SRAM in run R5 took 0.18 ns more after routing than on placement
 # estimates. Taking out a pad on the routed clock net stopped the
-# incremental global route (GRT-0703) in a trial on run R3. The pass again
-# does the same on the extracted wires of final.
-if {$family in {functional again}} {
+# incremental global route (GRT-0703) in a trial on run R3.
+if {$family eq "functional"} {
   set flop_clocks [all_registers -clock clk -edge_triggered -clock_pins]
   set pad_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
   set trimmed 0
@@ -357,7 +316,7 @@ if {$family eq "test"} {
 # repair setup, then hold, in each mode of the family
 # bist differs from func only in bist_run, and capture from shift only in
 # where scan_en is held, so the case analysis is switched here.
-if {$family in {functional final again}} {
+if {$family in {functional final}} {
   foreach {mode value} {func 0 bist 1} {
     set_case_analysis $value $bist_run
     repair_timing -setup -setup_margin 0.15 -repair_tns 100
