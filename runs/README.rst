@@ -151,3 +151,33 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - 0 (main deck), LVS clean
      - 1,121,300 without macros
      - ``r6_r8_closure.rst``
+   * - R9
+     - cc77dfa, from the clock tree on R8's placed database
+     - flow's timing reports (same extraction as sign-off); clock skew 0.496 ns
+     - -0.020
+     - -0.02
+     - +0.056 (fast)
+     - 0
+     - not run
+     - not counted
+     - ``r9_r11_clock_skew.rst``
+   * - R10
+     - cc77dfa (clean checkout)
+     - flow's timing reports, then stopped; clock skew 0.477 ns
+     - -0.315
+     - -2.30
+     - +0.054 (fast)
+     - 0
+     - not run
+     - not counted
+     - ``r9_r11_clock_skew.rst``
+   * - R11
+     - af7c190's repeated routed pass on R9's routed database
+     - extraction and timing of the pass's output
+     - -0.758
+     - not read
+     - +0.056 (fast)
+     - not read
+     - not run
+     - not counted
+     - ``r9_r11_clock_skew.rst``
