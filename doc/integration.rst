@@ -9,8 +9,9 @@ and registers are specified in ``interface.rst`` and the structure in
 ``spec.rst``. This guide adds what the chip needs around them.
 
 Figures measured on a build name the run in ``runs/`` that gave them.
-Those marked (run R4) come from the release run, which built release 1.0
-(``runs/r4_release.rst``).
+Those marked (run R8) come from the last run of the current flow from a
+clean checkout (``runs/r6_r8_closure.rst``), those marked (run R4) from
+the run that built release 1.0 (``runs/r4_release.rst``).
 
 Outline
 -------
@@ -160,34 +161,34 @@ therefore split per rail: the block takes the drop it measures, and the
 chip must keep its own drop, at 1.25 times the block's current, within
 what is left.
 
-At the workload's power of 97.5 mW (run R4, estimate at the typical
-corner) each rail carries 81.2 mA, or 101.5 mA at 1.25 times:
+At the workload's power of 99.84 mW (run R8, estimate at the typical
+corner) each rail carries 83.2 mA, or 104.0 mA at 1.25 times:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block at the workload (run R4)
-     - block at 1.25 times (run R4)
-     - left for the chip at 1.25 times (run R4)
-     - chip resistance to the six pins (run R4)
+     - block at the workload (run R8)
+     - block at 1.25 times (run R8)
+     - left for the chip at 1.25 times (run R8)
+     - chip resistance to the six pins (run R8)
    * - VDD
-     - 0.915% (11.0 mV)
-     - 1.144% (13.7 mV)
-     - 0.856% (10.3 mV)
-     - 0.10 ohm at most
+     - 0.952% (11.4 mV)
+     - 1.190% (14.3 mV)
+     - 0.810% (9.7 mV)
+     - 0.093 ohm at most
    * - VSS
-     - 0.966% (11.6 mV)
-     - 1.207% (14.5 mV)
-     - 0.793% (9.5 mV)
-     - 0.094 ohm at most
+     - 1.015% (12.2 mV)
+     - 1.268% (15.2 mV)
+     - 0.732% (8.8 mV)
+     - 0.084 ohm at most
 
 These figures rest on the power at the typical corner alone, so they are
 estimates at the other corners.
 
-Scan shift draws less. The worst group reaches 0.984% on VDD at 1.25
-times its shift power of 25.3 mW (group 3, run R4), which leaves 1.016%
-(12.2 mV) at 26.4 mA. This is an estimate at the typical corner with 50%
+Scan shift draws less. The worst group reaches 0.960% on VSS at 1.25
+times its shift power of 25.8 mW (group 3, run R8), which leaves 1.040%
+(12.5 mV) at 26.9 mA. This is an estimate at the typical corner with 50%
 data toggle, so the functional figures above bind.
 
 Clocks
@@ -222,9 +223,9 @@ buffer and the test clock mux (``u_test_ctrl/u_clk_mux``), which selects
 scan_clk in test mode, before the block's trunk and tree. reg_clk passes a
 mux of its own (``u_test_ctrl/u_reg_clk_mux``). Its root is delayed on
 purpose, so that the register port's flops meet the core's flops when
-scan_clk drives both. The register port's 79 reg_clk pins see 3.140 to
-3.255 ns of insertion delay at the slow corner and 1.333 to 1.385 ns at
-the fast corner (run R4, ``scripts/clock_report.tcl``).
+scan_clk drives both. The register port's 79 reg_clk pins see 3.130 to
+3.258 ns of insertion delay at the slow corner and 1.332 to 1.392 ns at
+the fast corner (run R8, ``scripts/clock_report.tcl``).
 
 Balance the chip's clock trees against the mean arrival of each clock at
 the block's port registers, measured from the port:
@@ -234,35 +235,36 @@ the block's port registers, measured from the port:
 
    * - clock
      - modes
-     - slow (ns, run R4)
-     - typical (ns, run R4)
-     - fast (ns, run R4)
+     - slow (ns, run R8)
+     - typical (ns, run R8)
+     - fast (ns, run R8)
    * - clk
      - func, bist
-     - 2.440
-     - 1.569
+     - 2.438
+     - 1.568
      - 1.080
    * - reg_clk
      - func, bist
-     - 3.065
-     - 1.931
-     - 1.305
+     - 3.062
+     - 1.930
+     - 1.306
    * - tck
      - every mode
-     - 0.512
-     - 0.322
-     - 0.215
+     - 0.491
+     - 0.307
+     - 0.204
    * - scan_clk
      - shift, capture
-     - 4.214
-     - 2.605
-     - 1.706
+     - 4.063
+     - 2.513
+     - 1.647
 
-These are the sign-off means of run R4. Over every clk pin, SRAMs
-included, the insertion delay runs from 2.259 to 2.789 ns with 0.530 ns of
-skew at the slow corner, and from 0.984 to 1.265 ns with 0.281 ns at the
-fast corner (run R4, ``scripts/clock_report.tcl``). The target for clk is
-3.0 ns at the slow corner. The script takes late arrivals, with the
+These are the sign-off means of run R8. Over every clk pin, SRAMs
+included, the insertion delay runs from 2.238 to 2.914 ns with 0.676 ns of
+skew at the slow corner, and from 0.973 to 1.318 ns with 0.345 ns at the
+fast corner (run R8, ``scripts/clock_report.tcl``). The target for clk is
+3.0 ns of insertion and 0.6 ns of skew at the slow corner; the skew misses
+(see below). The script takes late arrivals, with the
 constraints' 5% derate. The Liberty views of each corner carry the built
 figures.
 
@@ -471,7 +473,7 @@ in four shift groups. Group g holds chains 4g to 4g+3 and is clocked on
 scan_clk edge k after scan_en rises when k modulo 4 is g, counting the
 first edge as 0. Every chain therefore moves one bit per four
 edges, and a load of the longest chain of L flops takes 4L edges. In run
-R4 the 9,189 scanned flops formed chains of 572 to 580 flops, the longest
+R8 the 9,189 scanned flops formed chains of 572 to 580 flops, the longest
 in group 3, so a load takes 4 x 580 = 2,320 edges (46.4 us at 50 MHz).
 
 1. Shift test_mode 1 and bist_run 0 into the test data register and
@@ -565,19 +567,18 @@ scales the capacitance for the slow and fast corners, as sign-off does.
 The kit has no fast SRAM view at -40 C, so the fast corner uses the one at
 -55 C.
 
-Not signed off
---------------
+Sign-off status
+---------------
 
-The block is routed and streamed (run R4) but not signed off. Every check
-that still misses is listed with its figure in ``signoff/pending``. These
-matter to the chip:
+Run R8, one ``make signoff`` of the current flow from a clean checkout,
+gives SIGNOFF PASS: setup, hold, slew, load and port timing in every mode
+and corner, DRC, LVS, antennas and static drop. Every check of the
+project's own that still misses is listed with its figure in
+``signoff/pending``. One matters to the chip:
 
-* Hold in func and bist misses by 0.117 ns at the slow corner, at six SRAM
-  data inputs of the accumulator on paths from its sum registers, and by
-  0.024 ns at the fast corner (run R4).
-* 7 pins break the slew limit (2.574 ns against 2.507 ns) and 6 break the
-  load limit (345 fF against 300 fF) at the slow corner (run R4).
-* The layout has 50 DRC markers (TopVia1 width and space, Metal5 notch)
-  at one gap between SRAMs, at x = 1,590 um (run R4).
-* The SRAM clock pins are 0.155 to 0.303 ns ahead of the flop mean at the
-  slow corner, against the planned 0.25 to 0.35 ns (run R4).
+* The skew over every clk pin, SRAMs included, is 0.676 ns at the slow
+  corner against the block's 0.6 ns (run R8). The 15 latest flops arrive
+  2.86 to 2.91 ns after the clk port, 0.30 to 0.35 ns after the flop mean,
+  all in the accumulator of antenna 0. Setup and hold inside the block are
+  met with this tree. When balancing the chip's clocks, use the port means
+  above; the port registers' own skew is within sign-off's limits.

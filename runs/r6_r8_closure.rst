@@ -146,3 +146,23 @@ pass. SRAM clock offset 0.255 to 0.323 ns (in the window); clock_slow fails
 on the skew over every clk pin, 0.676 ns against 0.6, listed in
 ``signoff/pending``. Shift hold per group 0.223 / 0.283 / 0.252 / 0.327 ns
 slow, 0.055 / 0.071 / 0.069 / 0.085 ns fast; hold buffers 1.76%.
+
+R8's run time by stage, from the times at which each stage's marker file
+in ``build/flow/base/`` was written, and the last files of sign-off and of
+the project's own checks:
+
+.. code-block:: text
+
+   synthesis                 0 min 41 s
+   floorplan                 0 min 24 s
+   global placement          1 min 04 s
+   placement and repair      1 min 18 s
+   clock tree                6 min 17 s
+   global route              4 min 10 s
+   detailed route           24 min 09 s
+   routed repair            50 min 23 s
+   fill and GDS              4 min 37 s
+   extraction and reports    1 min 41 s
+   views and sign-off       21 min 59 s
+   own checks               18 min 44 s
+   total                  2 h 15 min 27 s

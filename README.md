@@ -11,7 +11,7 @@ the chip's TAP loads.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of run R4, the release run (see `runs/`). The SRAMs
+The picture is the GDS of run R6, whose flow is R8's (see `runs/`). The SRAMs
 stand in four rows of three on the north, south and east edges, the window,
 code unit and filters fill the west strip, and the peak detector sits by
 the east report pins.
@@ -19,11 +19,12 @@ the east report pins.
 ## Status
 
 **Run R8 (commit 39fb233, one `make signoff` from a clean checkout) gives
-SIGNOFF PASS, 30 checks passed** (`runs/r6_r8_closure.rst`). Of the
-project's own checks 11 of 12 pass; the clock skew over every clk pin,
-SRAMs included, is 0.676 ns against 0.6 ns and is listed in
-`signoff/pending`. The table below still gives release 1.0's figures (R4)
-where R8 is not named; R8's are in its record.
+SIGNOFF PASS, 30 checks passed** (`runs/r6_r8_closure.rst`). Later commits
+change records and documents only, so R8 stands for the current flow. Of
+the project's own checks 11 of 12 pass. The one that fails is clock_slow:
+the skew over every clk pin, SRAMs included, is 0.676 ns against 0.6 ns
+at the slow corner. It is listed in `signoff/pending` with its cause and
+the two attempts on it, both reverted (`runs/r9_r11_clock_skew.rst`).
 
 RTL freeze: the RTL was frozen at commit 89f71cf. The accumulator pipeline
 of each antenna and the BIST row stages were added after freeze for R2's
@@ -33,66 +34,65 @@ Figures name the run in `runs/` that gave them.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| cells (buffers and ties aside) | about 33,000 | 37,278 logic cells and 9,212 registers in the flow's synthesis | R4 |
+| cells (buffers and ties aside) | about 33,000 | 37,278 logic cells and 9,212 registers in the flow's synthesis | R8 |
 | FILTER_CHIPS | 32 to 64 | 64 | S1 |
-| throughput | 2,000 partials per 1,000 cycles | 2,000 | R4 (bench workload) |
-| starting utilization | 52% | 52.32% at the floorplan; 53.18% placed, 56.07% routed (sign-off's count) | R4 |
-| die | 1.6:1, at most 4,860,000 um2 | 2,774.88 x 1,751.40 um, 4,859,925 um2 | R4 |
-| setup, every mode, slow corner | 0 ns | func and bist +0.263 ns, shift and capture +0.409 ns | R4 |
-| hold, every mode and corner | 0 ns | func and bist -0.117 ns (slow), -0.024 ns (fast) on 6 SRAM data inputs; shift and capture +0.239 (slow), +0.053 ns (fast) | R4 |
-| flow's slack against sign-off's | within 25 ps | equal in every mode and corner | R4 |
-| shift hold per group, Q to SI | 0.03 ns margin | slow 0.239 / 0.302 / 0.288 / 0.313, fast 0.072 / 0.064 / 0.084 / 0.086 ns | R4 |
-| clock insertion, slow | 3.0 ns | 2.259 to 2.789 ns (fast 0.984 to 1.265) | R4 |
-| clock skew, every clk pin | 0.6 ns | 0.530 ns slow, 0.281 ns fast | R4 |
-| SRAM clock ahead of the flop mean, slow | 0.25 to 0.35 ns (plan) | 0.155 to 0.303 ns | R4 |
-| slew, load, fanout | Liberty's limits | 7 pins over the slew limit (2.574 ns against 2.507), 6 over the load limit (345 fF against 300) | R4 |
-| antenna ratio | kit's rules | clean | R4 |
-| static IR per rail, workload | 1.6% | VDD 0.92%, VSS 0.97% at 97.5 mW (typical corner) | R4 |
-| shift IR per group at 1.25 x, 50% toggle | 2% | VDD / VSS 0.54 / 0.56, 0.51 / 0.52, 0.66 / 0.68, 0.98 / 0.94% | R4 (estimate: typical corner) |
-| hold buffers | under 8% of cell area | 1.05% | R4 |
-| scan chains | 16, within 5% | 572 to 580 flops, groups of 2,288 / 2,293 / 2,290 / 2,318 | R4 |
-| DRC, LVS | clean | LVS clean; 50 DRC markers at one SRAM gap (main deck) | R4 |
-| BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | R4 |
-| bench, coverage, mutants | 12 runs, 90%, survivors explained | 12 pass; 99.17% lines, 98.44% branches; 26/30 and 18/20, six survivors explained in `doc/spec.rst` | R4 |
+| throughput | 2,000 partials per 1,000 cycles | 2,000 | R8 (bench workload) |
+| starting utilization | 52% | 52.32% at the floorplan; 53.19% placed, 56.38% routed (sign-off's count) | R8 |
+| die | 1.6:1, at most 4,860,000 um2 | 2,774.88 x 1,751.40 um, 4,859,925 um2 | R8 |
+| setup, every mode, slow corner | 0 ns | func and bist +0.150 ns, shift and capture +0.423 ns | R8 |
+| hold, every mode and corner | 0 ns | +0.223 ns (slow), +0.121 ns (typical), +0.053 ns (fast), in every mode | R8 |
+| flow's slack against sign-off's | within 25 ps | equal in every mode and corner | R8 |
+| shift hold per group, Q to SI | 0.03 ns margin | slow 0.223 / 0.283 / 0.252 / 0.327, fast 0.055 / 0.071 / 0.069 / 0.085 ns | R8 |
+| clock insertion, slow | 3.0 ns | 2.238 to 2.914 ns (fast 0.973 to 1.318) | R8 |
+| clock skew, every clk pin | 0.6 ns | **0.676 ns slow (miss)**, 0.345 ns fast; the flops alone spread 0.594 ns slow, against the plan's 0.25 ns | R8 |
+| SRAM clock ahead of the flop mean, slow | 0.25 to 0.35 ns (plan) | 0.255 to 0.323 ns | R8 |
+| slew, load, fanout | Liberty's limits | 0 pins over; clock pin slew 112.2 ps at the typical corner (limit 150) | R8 |
+| antenna ratio | kit's rules | clean | R8 |
+| static IR per rail, workload | 1.6% | VDD 0.95%, VSS 1.01% at 99.84 mW (typical corner) | R8 |
+| shift IR per group at 1.25 x, 50% toggle | 2% | VDD / VSS 0.55 / 0.59, 0.51 / 0.54, 0.62 / 0.67, 0.94 / 0.96% | R8 (estimate: typical corner) |
+| hold buffers | under 8% of cell area | 1.76% | R8 |
+| scan chains | 16, within 5% | 572 to 580 flops, groups of 2,288 / 2,293 / 2,290 / 2,318 | R8 |
+| DRC, LVS | clean | clean (main deck), LVS clean | R8 |
+| BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | R8 |
+| bench, coverage, mutants | 12 runs, 90%, survivors explained | 12 pass; 99.17% lines, 98.44% branches; 26/30 and 18/20, six survivors explained in `doc/spec.rst` | R8 |
 
 Each group's shift hold and shift IR:
 
 | group | shift hold slow (ns) | shift hold fast (ns) | shift power at 1.25 x (mW) | shift IR VDD | shift IR VSS |
 | --- | --- | --- | --- | --- | --- |
-| 0 | 0.239 | 0.072 | 29.4 | 0.54% | 0.56% |
-| 1 | 0.302 | 0.064 | 25.7 | 0.51% | 0.52% |
-| 2 | 0.288 | 0.084 | 29.2 | 0.66% | 0.68% |
-| 3 | 0.313 | 0.086 | 31.7 | 0.98% | 0.94% |
+| 0 | 0.223 | 0.055 | 29.3 | 0.55% | 0.59% |
+| 1 | 0.283 | 0.071 | 26.6 | 0.51% | 0.54% |
+| 2 | 0.252 | 0.069 | 29.5 | 0.62% | 0.67% |
+| 3 | 0.327 | 0.085 | 32.3 | 0.94% | 0.96% |
 
-Shift IR figures are estimates at the typical corner (run R4).
+Shift IR figures are estimates at the typical corner (run R8).
 
 ### Release notes
 
-Release 1.0 is commit 67b2a5c. Against R2 it brings the accumulator
-pipeline of each antenna and the BIST row stages, the outline fixed at
-freeze, buffer trees for scan_en and test_mode, read data flops at their
-SRAM pins, repair in all four modes with extraction as sign-off does it,
-antenna repair after every routing step, the register port's root balanced
-on the routed database, and per-corner views. The hand-off views, timing,
-IR and simulation excerpts are in `runs/r4_handoff.rst`.
+Release 1.0 is commit 67b2a5c (run R4, `runs/r4_release.rst` and
+`runs/r4_handoff.rst`). Since then the flow keeps the gaps between
+neighbouring SRAMs free of cells, estimates every net that the routed
+repair changes afresh, repairs slew to 1.5 ns and SRAM inputs to 0.5 ns,
+steps up the pads of late SRAM clocks, and aims the SRAM clocks 0.33 ns
+ahead of the flop mean. That took R4's hold, slew, load and DRC misses and
+R5's IR miss to the SIGNOFF PASS of R8.
 
 ### What is open
 
-Run R5 (commit f742ef1, also from a clean checkout) followed the release
-with the fixes below; its figures are in `runs/r5_after_release.rst`.
-
-- Func and bist hold at SRAM data inputs: -0.117 ns on 6 endpoints in R4,
-  -0.105 ns on 1 in R5 after a third routed repair pass.
-- A few pins over the slew and load limits (7 and 4 to 7 in R5), and 3
-  clock pins at 156 ps of slew at the typical corner in R5.
-- The side keep-out of the SRAMs trades DRC against IR: 2 um gave VSS
-  0.97% but 50 DRC markers at one SRAM gap (R4), 10 um gives clean DRC but
-  VSS 1.86%, over the limit (R5). A strap pair placed inside each gap has
-  not been tried.
-- SRAM clock pins 0.155 to 0.303 ns ahead of the flop mean, against the
-  plan's 0.25 to 0.35 ns.
-- The crossings entry of the chain that ends on a register port flop now
-  names the unit, and the recorded figures are not renewed.
+- Clock skew over every clk pin: 0.676 ns against 0.6 ns at the slow
+  corner (R8). The 15 latest flops sit under the accumulator's two
+  antenna-0 clock gates, which hang on a trunk tap across an SRAM row; the
+  routed tap net detours round the row. Keeping every clock net off the
+  SRAM rows took the skew to 0.477 to 0.496 ns, but the routed repair then
+  missed func setup (-0.020 and -0.315 ns) on data nets that it buffers
+  across an SRAM row, and one SRAM clock ended 0.148 ns ahead of the flop
+  mean (R9, R10). Repeating the last routed pass made setup worse (R11).
+- The routed repair estimates a net across an SRAM row without its detour.
+  Its results differ from build to build by up to about 0.3 ns of setup on
+  such nets (R7 -0.117 ns, R8 +0.150 ns), and the placement itself differs
+  between clean builds of one commit (R6, R7).
+- The flops spread 0.594 ns at the slow corner (R8), against the plan's
+  0.25 ns. No check judges this budget; the skew check above carries it.
 - The kit's extra DRC rule sets are left out, as at every run above 10,000
   cells.
 
@@ -149,8 +149,9 @@ signoff/butare_ps.toml` with every check in every mode and corner, and then
 `scripts/own_checks.sh`: scan chains, placed utilization, hold-buffer area,
 clock insertion and skew at each corner, shift hold per group at each
 corner, shift IR per group, and the BIST, four-state reset, test-mode and
-scan shift netlist simulations. Run R4 took 102 minutes on 8 threads
-(`runs/r4_release.rst`). `python3 scripts/excerpts.py base NAME OUT.rst`
+scan shift netlist simulations. Run R8 took 2 h 15 min on 8 threads from
+a clean checkout, most of it in detailed routing and the routed repair
+(`runs/r6_r8_closure.rst`). `python3 scripts/excerpts.py base NAME OUT.rst`
 then writes the hand-off excerpts of the run into `runs/`.
 
 Single stages: `make synth`, `floorplan`, `global-place`, `place`, `cts`,
