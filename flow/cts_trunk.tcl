@@ -207,13 +207,43 @@ proc ::cts_trunk::tap_tree {net pins x y name} {
   return [buffer sg13g2_buf_16 $net $pins $x $y $name]
 }
 
-# index of the node nearest to (x, y)
-proc ::cts_trunk::nearest {nodes x y} {
+# 1 if the straight wire from (x0, y0) to (x1, y1), level or upright, runs
+# through a macro keep-out
+proc ::cts_trunk::segment_blocked {x0 y0 x1 y1} {
+  foreach box $::cts_trunk::keepouts {
+    lassign $box left bottom right top
+    if {max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# 1 if both L-shaped wires between two points run through a macro keep-out,
+# so that the routed wire goes round the macro row
+proc ::cts_trunk::blocked {x0 y0 x1 y1} {
+  if {![info exists ::cts_trunk::keepouts]} {
+    return 0
+  }
+  if {![segment_blocked $x0 $y0 $x0 $y1] && ![segment_blocked $x0 $y1 $x1 $y1]} {
+    return 0
+  }
+  return [expr {[segment_blocked $x0 $y0 $x1 $y0] || [segment_blocked $x1 $y0 $x1 $y1]}]
+}
+
+# Index of the node nearest to (x, y). With aware set, a node across a macro
+# row counts 1,000 um farther, since the routed wire goes round the row: in
+# run R8 one such tap net had 0.081 pF estimated at placement and 0.200 pF
+# routed, and put its registers 0.35 ns behind the register mean.
+proc ::cts_trunk::nearest {nodes x y {aware 1}} {
   set best -1
   set best_distance 1e12
   set index 0
   foreach node $nodes {
     set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+    if {$aware && [blocked $x $y {*}$node]} {
+      set distance [expr {$distance + 1000.0}]
+    }
     if {$distance < $best_distance} {
       set best $index
       set best_distance $distance
@@ -224,8 +254,9 @@ proc ::cts_trunk::nearest {nodes x y} {
 }
 
 # Give a clock gate one copy for each node whose registers number at least
-# 48, with the same inputs, and place each at the middle of its registers.
-# Returns the number of copies made.
+# 48, and one for each smaller group that a macro row parts from the nearest
+# of those, with the same inputs, and place each at the middle of its
+# registers. Returns the number of copies made.
 proc ::cts_trunk::split_gate {inst nodes core keepouts} {
   set block [ord::get_db_block]
   set gate [sta::sta_to_db_inst $inst]
@@ -237,15 +268,24 @@ proc ::cts_trunk::split_gate {inst nodes core keepouts} {
     dict lappend groups [nearest $nodes [microns $x] [microns $y]] $load
   }
   set kept [dict filter $groups script {node members} {expr {[llength $members] >= 48}}]
-  if {[dict size $kept] < 2} {
-    set kept [dict create 0 [concat {*}[dict values $groups]]]
-  } else {
-    dict for {node members} $groups {
-      if {[dict exists $kept $node]} continue
-      set nearby [lmap index [dict keys $kept] {lindex $nodes $index}]
-      lassign [lindex $nodes $node] x y
-      dict lappend kept [lindex [dict keys $kept] [nearest $nearby $x $y]] {*}$members
+  if {![dict size $kept]} {
+    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+      [dict map {node members} $groups {llength $members}]] 0]
+    set kept [dict create $largest [dict get $groups $largest]]
+  }
+  dict for {node members} $groups {
+    if {[dict exists $kept $node]} continue
+    set nearby [lmap index [dict keys $kept] {lindex $nodes $index}]
+    lassign [lindex $nodes $node] x y
+    set target [lindex [dict keys $kept] [nearest $nearby $x $y]]
+    if {[blocked $x $y {*}[lindex $nodes $target]]} {
+      dict set kept $node $members
+    } else {
+      dict lappend kept $target {*}$members
     }
+  }
+  if {[dict size $kept] < 2} {
+    set kept [dict create 0 [concat {*}[dict values $kept]]]
   }
   set copies 0
   set order [lsort -integer -decreasing -stride 2 -index 1 [dict map {node members} $kept {llength $members}]]
@@ -524,9 +564,9 @@ proc ::cts_trunk::build {} {
   # give each sink to the nearest node
   set taps {}
   set sram_taps {}
-  foreach kind {taps sram_taps} pins [list $sinks $sram_sinks] {
+  foreach kind {taps sram_taps} pins [list $sinks $sram_sinks] aware {1 0} {
     foreach pin $pins {
-      dict lappend $kind [nearest $nodes {*}[pin_xy $pin]] $pin
+      dict lappend $kind [nearest $nodes {*}[pin_xy $pin] $aware] $pin
     }
   }
 
