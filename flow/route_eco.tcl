@@ -52,16 +52,49 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
 }
 
+# Global routes of every net, from which each net that a repair below
+# changes is estimated again. Estimated from placement instead, a net
+# across an SRAM row had no detour round the row: in run R9 the last pass
+# estimated func setup +0.194 ns and read -0.020 ns once extracted, on buf_1
+# fanout buffers driving from the south channel across the row to the
+# squarer. The routed database keeps its wires; the detailed router below
+# rebuilds only the nets that lose theirs.
+global_route -allow_congestion
+estimate_parasitics -global_routing
 # wires extracted in a session of their own, at max RC for the slow corner
-# and min RC for the fast one
+# and min RC for the fast one, for every net that no repair changes
+# Without an estimate for the changed nets, a net cut by a new buffer kept
+# the extracted wire of the whole net and the new net had none: hold read
+# +0.031 ns at an SRAM data input behind such a buffer in run R5's last
+# pass, and -0.105 ns once rerouted and extracted.
 read_spef -corner slow $::env(SPEF_PREFIX)_slow.spef
 read_spef -corner fast $::env(SPEF_PREFIX)_fast.spef
-# Each net that a repair below changes is estimated again from placement.
-# Without a source, a net cut by a new buffer kept the extracted wire of the
-# whole net and the new net had none: hold read +0.031 ns at an SRAM data
-# input behind such a buffer in run R5's last pass, and -0.105 ns once
-# rerouted and extracted. Nets left alone keep their extracted wires.
-est::set_parasitics_src placement
+
+# Buffers inserted by hand are estimated from placement while they go in,
+# since insert_buffer stops (SIGFPE) with global-route estimates, then
+# routed globally and estimated again from their routes once a batch is in.
+set ::inserted {}
+proc begin_inserts {} {
+  set ::inserted {}
+  global_route -start_incremental
+  est::set_parasitics_src placement
+}
+proc insert_routed {args} {
+  lappend ::inserted [insert_buffer {*}$args]
+}
+proc end_inserts {} {
+  global_route -end_incremental -allow_congestion
+  est::set_parasitics_src global_routing
+  foreach cell $::inserted {
+    foreach pin [get_pins -of_objects $cell] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        est::estimate_parasitic_net $net
+      }
+    }
+  }
+}
+est::set_parasitics_src global_routing
 report_slack "$family modes, routed"
 
 set sram_clocks {}
@@ -78,7 +111,6 @@ foreach inst [$block getInsts] {
 }
 set bist_run [get_pins -of_objects [get_nets bist_run] -filter "direction == output"]
 set test_mode [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]
-global_route -start_incremental
 
 # repair slew and load with the mode nets free
 # repair_design leaves a net alone while case analysis holds it, and
@@ -129,6 +161,7 @@ proc drive_violators {when} {
     set violators [electrical_violators]
     puts "route_eco: $when, [llength $violators] pins over the slew or load limit"
     if {![llength $violators]} break
+    begin_inserts
     set done {}
     foreach name $violators {
       set pin [get_pins -quiet $name]
@@ -144,17 +177,18 @@ proc drive_violators {when} {
       if {[[$load_cell getMaster] isBlock] && [get_property $pin direction] eq "input"} {
         set box [[sta::sta_to_db_pin $pin] getBBox]
         set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -buffer_name $buffer -net_name ${buffer}_net \
+        insert_routed -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -buffer_name $buffer -net_name ${buffer}_net \
           -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
       } elseif {![[$driver_cell getMaster] isBlock]} {
         set location [$driver_cell getLocation]
-        insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name $buffer -net_name ${buffer}_net \
+        insert_routed -net $net -buffer_cell sg13g2_buf_8 -buffer_name $buffer -net_name ${buffer}_net \
           -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
       } else {
         continue
       }
       incr added
     }
+    end_inserts
   }
   puts "route_eco: $when, $added buffers added for slew and load so far"
 }
@@ -181,6 +215,7 @@ if {$family eq "functional"} {
     }
   }
   set split 0
+  begin_inserts
   foreach name [dict keys $slow_clocks] {
     set net [get_nets $name]
     set loads [get_pins -of_objects $net -filter "direction == input"]
@@ -193,11 +228,12 @@ if {$family eq "functional"} {
     }
     set x [expr {$x / [llength $loads]}]
     set y [expr {$y / [llength $loads]}]
-    insert_buffer -net $net -buffer_cell sg13g2_buf_16 -buffer_name clk_split_$split -net_name clk_split_${split}_net \
+    insert_routed -net $net -buffer_cell sg13g2_buf_16 -buffer_name clk_split_$split -net_name clk_split_${split}_net \
       -location [list $x $y]
     puts "route_eco: clock net $name split at ([format %.1f $x], [format %.1f $y]) for [llength $loads] loads"
     incr split
   }
+  end_inserts
   puts "route_eco: $split clock nets split at their sinks"
 }
 
@@ -227,8 +263,10 @@ if {$family eq "functional"} {
       if {$ahead > 0.35} {
         set name clk_sram_trim_$trimmed
         set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-        insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name ${name}_net \
+        begin_inserts
+        insert_routed -load_pins [list $pin] -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name ${name}_net \
           -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]]
+        end_inserts
         incr trimmed
         set changed 1
       } elseif {$ahead < 0.26} {
@@ -343,6 +381,7 @@ if {$family in {functional final}} {
   report_slack "capture after repair"
 }
 report_checks -path_delay min -group_path_count 8 -format end -digits 3
+global_route -start_incremental
 detailed_placement
 
 # reroute every net whose cells are new, moved, flipped or resized
