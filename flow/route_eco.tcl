@@ -95,6 +95,22 @@ proc end_inserts {} {
   }
 }
 est::set_parasitics_src global_routing
+# A repair that cannot build a net's tree from its global route stops with
+# RSZ-0074 (in the test pass on run R12's database, at a two-pin net whose
+# route reached one pin). It is then run again on placement estimates, and
+# the nets it changed are routed globally before the next repair.
+proc repair {command args} {
+  if {![catch {$command {*}$args} message]} {
+    return
+  }
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "route_eco: $command $args stopped on a global-route estimate ($message), run again on placement estimates"
+  begin_inserts
+  $command {*}$args
+  end_inserts
+}
 report_slack "$family modes, routed"
 
 set sram_clocks {}
@@ -124,11 +140,11 @@ if {$family in {functional final}} {
   unset_case_analysis $test_mode
   unset_case_analysis $bist_run
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 20
+  repair repair_design -slew_margin 10 -cap_margin 20
   set_case_analysis 0 $test_mode
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  repair_design -slew_margin 10 -cap_margin 20
+  repair repair_design -slew_margin 10 -cap_margin 20
 }
 
 # drive what repair_design left over the slew or load limit
@@ -357,27 +373,27 @@ if {$family eq "test"} {
 if {$family in {functional final}} {
   foreach {mode value} {func 0 bist 1} {
     set_case_analysis $value $bist_run
-    repair_timing -setup -setup_margin 0.15 -repair_tns 100
+    repair repair_timing -setup -setup_margin 0.15 -repair_tns 100
     drive_violators "$mode after setup repair"
     # SRAM inputs are repaired to 0.12 ns more hold margin: in run R5 the
     # last pass read +0.031 ns at an SRAM data input on its estimated wires,
     # and the extracted result was -0.105 ns. A pin's uncertainty replaces
     # the clock's 0.05 ns (sdc/butare_ps.sdc).
     set_clock_uncertainty -hold 0.17 $sram_clocks
-    repair_timing -hold -hold_margin 0.03
+    repair repair_timing -hold -hold_margin 0.03
     set_clock_uncertainty -hold 0.05 $sram_clocks
     report_slack "$mode after repair"
   }
   set_case_analysis 0 $bist_run
 } else {
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
+  repair repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  repair repair_timing -hold -hold_margin 0.05
   report_slack "shift after repair"
   unset_case_analysis [get_pins -hierarchical */SCE]
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  repair repair_timing -setup -setup_margin 0.15 -repair_tns 100
   drive_violators "capture after setup repair"
-  repair_timing -hold -hold_margin 0.05
+  repair repair_timing -hold -hold_margin 0.05
   report_slack "capture after repair"
 }
 report_checks -path_delay min -group_path_count 8 -format end -digits 3
