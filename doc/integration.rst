@@ -9,8 +9,10 @@ and registers are specified in ``interface.rst`` and the structure in
 ``spec.rst``. This guide adds what the chip needs around them.
 
 Figures measured on a build name the run in ``runs/`` that gave them.
-Those marked (run R8) come from the last run of the current flow from a
-clean checkout (``runs/r6_r8_closure.rst``), those marked (run R4) from
+Those marked (run R8) come from the last run from a clean checkout, made
+before the flow's last change (``runs/r6_r8_closure.rst``), those marked
+(run R14) from the current flow (``runs/r12_r14_route_estimate.rst``),
+those marked (run R4) from
 the run that built release 1.0 (``runs/r4_release.rst``).
 
 Outline
@@ -570,15 +572,22 @@ The kit has no fast SRAM view at -40 C, so the fast corner uses the one at
 Sign-off status
 ---------------
 
-Run R8, one ``make signoff`` of the current flow from a clean checkout,
-gives SIGNOFF PASS: setup, hold, slew, load and port timing in every mode
-and corner, DRC, LVS, antennas and static drop. Every check of the
-project's own that still misses is listed with its figure in
-``signoff/pending``. One matters to the chip:
+Run R8, one ``make signoff`` from a clean checkout of the flow before its
+last change, gives SIGNOFF PASS: setup, hold, slew, load and port timing
+in every mode and corner, DRC, LVS, antennas and static drop. The current
+flow keeps clock nets off the SRAM rows and estimates the nets that the
+routed repair changes from their global routes. Its build R14, whose last
+two routed passes ran by hand on a clean build, also gives SIGNOFF PASS,
+and its skew over every clk pin is 0.471 ns at the slow corner against
+the block's 0.6 ns (R8: 0.676 ns). A clean-checkout run of the current
+flow has not been made. Every check of the project's own that still
+misses is listed with its figure in ``signoff/pending``. One bears on the
+block's timing inside, not on the chip:
 
-* The skew over every clk pin, SRAMs included, is 0.676 ns at the slow
-  corner against the block's 0.6 ns (run R8). The 15 latest flops arrive
-  2.86 to 2.91 ns after the clk port, 0.30 to 0.35 ns after the flop mean,
-  all in the accumulator of antenna 0. Setup and hold inside the block are
-  met with this tree. When balancing the chip's clocks, use the port means
-  above; the port registers' own skew is within sign-off's limits.
+* Five SRAMs are clocked 0.183 to 0.230 ns ahead of the flop mean at the
+  slow corner (run R14), below the plan's window of 0.25 to 0.35 ns.
+  Setup and hold at the SRAM pins are met at every corner.
+
+The clock figures in this guide are R8's. When balancing the chip's
+clocks, use the port means above; the port registers' own skew is within
+sign-off's limits.

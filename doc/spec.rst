@@ -853,6 +853,13 @@ one east along the central band. From the ends of the trunk the tree
 builder (clock tree synthesis) buffers the rest of the way to the clock
 gates and the flops.
 
+No clock net crosses an SRAM row. A wire across a row has to go round it,
+at about 2.5 times the load that placement estimates for it, so a gate or
+flop hangs on a trunk node on its own side of the rows, and a clock gate
+whose registers lie on both sides of a row gets a copy on each side. A
+gate also gets a copy for each trunk node that at least 48 of its
+registers are nearest to.
+
 The longest branch runs about 1.4 mm south from the corner and 2.7 mm east
 along the south channel, about 4 mm. The insertion delay at the slow
 corner is estimated as follows:

@@ -181,3 +181,33 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - not run
      - not counted
      - ``r9_r11_clock_skew.rst``
+   * - R12
+     - 3956575 (clean checkout) to detailed route, routed repair of a776408
+     - routed repair's test pass, stopped on RSZ-0074
+     - +0.245 (functional pass's estimate)
+     - 0.00
+     - +0.052 (fast, estimate)
+     - not read
+     - not run
+     - not counted
+     - ``r12_r14_route_estimate.rst``
+   * - R13
+     - R12's routed database, routed repair of 3956575 (placement estimates)
+     - flow's timing reports; clock skew 0.492 ns
+     - -0.376
+     - -1.25
+     - +0.043 (fast)
+     - not read
+     - not run
+     - not counted
+     - ``r12_r14_route_estimate.rst``
+   * - R14
+     - R12's functional pass, test and final passes of 83d8d7a by hand, then ``make signoff``
+     - SIGNOFF PASS, 30 checks; clock skew 0.471 ns, SRAM offset 0.183 ns (miss)
+     - +0.198
+     - 0.00
+     - +0.053 (fast)
+     - 0 (global route stage of R12)
+     - 0 (main deck), LVS clean
+     - not counted
+     - ``r12_r14_route_estimate.rst``

@@ -11,7 +11,7 @@ the chip's TAP loads.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of run R6, whose flow is R8's (see `runs/`). The SRAMs
+The picture is the GDS of run R14 (`flow/gds_picture.py`, see `runs/`). The SRAMs
 stand in four rows of three on the north, south and east edges, the window,
 code unit and filters fill the west strip, and the peak detector sits by
 the east report pins.
@@ -19,12 +19,21 @@ the east report pins.
 ## Status
 
 **Run R8 (commit 39fb233, one `make signoff` from a clean checkout) gives
-SIGNOFF PASS, 30 checks passed** (`runs/r6_r8_closure.rst`). Later commits
-change records and documents only, so R8 stands for the current flow. Of
-the project's own checks 11 of 12 pass. The one that fails is clock_slow:
-the skew over every clk pin, SRAMs included, is 0.676 ns against 0.6 ns
-at the slow corner. It is listed in `signoff/pending` with its cause and
-the two attempts on it, both reverted (`runs/r9_r11_clock_skew.rst`).
+SIGNOFF PASS, 30 checks passed** (`runs/r6_r8_closure.rst`). Its one own
+miss was the clock skew (0.676 ns against 0.6 ns).
+
+The current flow differs from R8's in two places: the clock trunk keeps
+every clock net off the SRAM rows, and the routed repair estimates each net
+that it changes from its global route. Its build R14 gives **SIGNOFF PASS,
+30 checks passed**, with the skew at 0.471 ns
+(`runs/r12_r14_route_estimate.rst`). R14 is not one run from a clean
+checkout: R12 built it from a clean checkout up to the routed repair's
+functional pass, and the last two routed passes and the later stages were
+run on that build. A clean-checkout run of the current flow has not been
+made. Of the project's own checks 11 of 12 pass on R14. The one that fails
+is clock_slow, now on the SRAM clock offset: five SRAMs stand 0.183 to
+0.230 ns ahead of the flop mean, below the plan's window of 0.25 to
+0.35 ns. It is listed in `signoff/pending`.
 
 RTL freeze: the RTL was frozen at commit 89f71cf. The accumulator pipeline
 of each antenna and the BIST row stages were added after freeze for R2's
@@ -37,22 +46,22 @@ Figures name the run in `runs/` that gave them.
 | cells (buffers and ties aside) | about 33,000 | 37,278 logic cells and 9,212 registers in the flow's synthesis | R8 |
 | FILTER_CHIPS | 32 to 64 | 64 | S1 |
 | throughput | 2,000 partials per 1,000 cycles | 2,000 | R8 (bench workload) |
-| starting utilization | 52% | 52.32% at the floorplan; 53.19% placed, 56.38% routed (sign-off's count) | R8 |
+| starting utilization | 52% | 52.32% at the floorplan; 53.19% placed, 56.36% routed (sign-off's count) | R14 |
 | die | 1.6:1, at most 4,860,000 um2 | 2,774.88 x 1,751.40 um, 4,859,925 um2 | R8 |
-| setup, every mode, slow corner | 0 ns | func and bist +0.150 ns, shift and capture +0.423 ns | R8 |
-| hold, every mode and corner | 0 ns | +0.223 ns (slow), +0.121 ns (typical), +0.053 ns (fast), in every mode | R8 |
-| flow's slack against sign-off's | within 25 ps | equal in every mode and corner | R8 |
-| shift hold per group, Q to SI | 0.03 ns margin | slow 0.223 / 0.283 / 0.252 / 0.327, fast 0.055 / 0.071 / 0.069 / 0.085 ns | R8 |
-| clock insertion, slow | 3.0 ns | 2.238 to 2.914 ns (fast 0.973 to 1.318) | R8 |
-| clock skew, every clk pin | 0.6 ns | **0.676 ns slow (miss)**, 0.345 ns fast; the flops alone spread 0.594 ns slow, against the plan's 0.25 ns | R8 |
-| SRAM clock ahead of the flop mean, slow | 0.25 to 0.35 ns (plan) | 0.255 to 0.323 ns | R8 |
-| slew, load, fanout | Liberty's limits | 0 pins over; clock pin slew 112.2 ps at the typical corner (limit 150) | R8 |
-| antenna ratio | kit's rules | clean | R8 |
-| static IR per rail, workload | 1.6% | VDD 0.95%, VSS 1.01% at 99.84 mW (typical corner) | R8 |
+| setup, every mode, slow corner | 0 ns | func and bist +0.198 ns, shift and capture +0.438 ns | R14 |
+| hold, every mode and corner | 0 ns | func and bist +0.161 ns (slow), +0.102 ns (typical), +0.053 ns (fast); shift and capture +0.216, +0.118, +0.053 ns | R14 |
+| flow's slack against sign-off's | within 25 ps | equal in every mode at the slow and fast corners | R14 |
+| shift hold per group, Q to SI | 0.03 ns margin | slow 0.216 / 0.275 / 0.271 / 0.324, fast 0.054 / 0.077 / 0.054 / 0.092 ns | R14 |
+| clock insertion, slow | 3.0 ns | 2.243 to 2.714 ns (fast 0.982 to 1.215) | R14 |
+| clock skew, every clk pin | 0.6 ns | 0.471 ns slow, 0.233 ns fast; the flops alone spread 0.401 ns slow, against the plan's 0.25 ns (R8: 0.676 ns, a miss) | R14 |
+| SRAM clock ahead of the flop mean, slow | 0.25 to 0.35 ns (plan) | **0.183 to 0.311 ns (miss)** (R8: 0.255 to 0.323 ns) | R14 |
+| slew, load, fanout | Liberty's limits | 0 pins over; clock pin slew 53.4 ps at the typical corner (limit 150) | R14 |
+| antenna ratio | kit's rules | clean | R14 |
+| static IR per rail, workload | 1.6% | VDD 0.95%, VSS 1.01% (R8's workload power of 99.84 mW, typical corner) | R14 |
 | shift IR per group at 1.25 x, 50% toggle | 2% | VDD / VSS 0.55 / 0.59, 0.51 / 0.54, 0.62 / 0.67, 0.94 / 0.96% | R8 (estimate: typical corner) |
-| hold buffers | under 8% of cell area | 1.76% | R8 |
-| scan chains | 16, within 5% | 572 to 580 flops, groups of 2,288 / 2,293 / 2,290 / 2,318 | R8 |
-| DRC, LVS | clean | clean (main deck), LVS clean | R8 |
+| hold buffers | under 8% of cell area | 1.67% | R14 |
+| scan chains | 16, within 5% | 572 to 580 flops, groups of 2,288 / 2,293 / 2,290 / 2,318 | R14 |
+| DRC, LVS | clean | clean (main deck), LVS clean | R14 |
 | BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | R8 |
 | bench, coverage, mutants | 12 runs, 90%, survivors explained | 12 pass; 99.17% lines, 98.44% branches; 26/30 and 18/20, six survivors explained in `doc/spec.rst` | R8 |
 
@@ -75,24 +84,28 @@ neighbouring SRAMs free of cells, estimates every net that the routed
 repair changes afresh, repairs slew to 1.5 ns and SRAM inputs to 0.5 ns,
 steps up the pads of late SRAM clocks, and aims the SRAM clocks 0.33 ns
 ahead of the flop mean. That took R4's hold, slew, load and DRC misses and
-R5's IR miss to the SIGNOFF PASS of R8.
+R5's IR miss to the SIGNOFF PASS of R8. After R8 the clock trunk keeps
+clock nets off the SRAM rows, and the routed repair takes the estimate of
+each net it changes from the net's global route, which took the skew from
+0.676 to 0.471 ns with func setup at +0.198 ns (R14).
 
 ### What is open
 
-- Clock skew over every clk pin: 0.676 ns against 0.6 ns at the slow
-  corner (R8). The 15 latest flops sit under the accumulator's two
-  antenna-0 clock gates, which hang on a trunk tap across an SRAM row; the
-  routed tap net detours round the row. Keeping every clock net off the
-  SRAM rows took the skew to 0.477 to 0.496 ns, but the routed repair then
-  missed func setup (-0.020 and -0.315 ns) on data nets that it buffers
-  across an SRAM row, and one SRAM clock ended 0.148 ns ahead of the flop
-  mean (R9, R10). Repeating the last routed pass made setup worse (R11).
-- The routed repair estimates a net across an SRAM row without its detour.
-  Its results differ from build to build by up to about 0.3 ns of setup on
-  such nets (R7 -0.117 ns, R8 +0.150 ns), and the placement itself differs
-  between clean builds of one commit (R6, R7).
-- The flops spread 0.594 ns at the slow corner (R8), against the plan's
-  0.25 ns. No check judges this budget; the skew check above carries it.
+- SRAM clock offset: five SRAMs stand 0.183 to 0.230 ns ahead of the flop
+  mean at the slow corner, below the plan's window of 0.25 to 0.35 ns
+  (R14). The routed repair sets the SRAM clock pads in its first pass
+  only, and the later passes move them after rerouting. Timing at the SRAM
+  pins meets at every corner.
+- The current flow has no run from a clean checkout. R14 ran the last two
+  routed passes by hand on R12's clean build (see Status).
+- The routed repair runs `repair_design` again on placement estimates
+  where a global-route estimate stops it (RSZ-0074). In R14 this happened
+  in the test and final passes.
+- The routed passes took 62, 35 and 37 minutes in R12 and R14, against
+  50 minutes for all three in R8. R12 to R14 ran side by side with other
+  jobs, so the times do not compare directly.
+- The flops spread 0.401 ns at the slow corner (R14), against the plan's
+  0.25 ns. No check judges this budget; the skew check carries it.
 - The kit's extra DRC rule sets are left out, as at every run above 10,000
   cells.
 
