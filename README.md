@@ -58,23 +58,23 @@ Figures name the run in `runs/` that gave them.
 | slew, load, fanout | Liberty's limits | 0 pins over; clock pin slew 53.4 ps at the typical corner (limit 150) | R14 |
 | antenna ratio | kit's rules | clean | R14 |
 | static IR per rail, workload | 1.6% | VDD 0.95%, VSS 1.01% (R8's workload power of 99.84 mW, typical corner) | R14 |
-| shift IR per group at 1.25 x, 50% toggle | 2% | VDD / VSS 0.55 / 0.59, 0.51 / 0.54, 0.62 / 0.67, 0.94 / 0.96% | R8 (estimate: typical corner) |
+| shift IR per group at 1.25 x, 50% toggle | 2% | VDD / VSS 0.55 / 0.59, 0.51 / 0.54, 0.62 / 0.67, 0.94 / 0.96% | R14 (estimate: typical corner) |
 | hold buffers | under 8% of cell area | 1.67% | R14 |
 | scan chains | 16, within 5% | 572 to 580 flops, groups of 2,288 / 2,293 / 2,290 / 2,318 | R14 |
 | DRC, LVS | clean | clean (main deck), LVS clean | R14 |
-| BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | R8 |
+| BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | R14 |
 | bench, coverage, mutants | 12 runs, 90%, survivors explained | 12 pass; 99.17% lines, 98.44% branches; 26/30 and 18/20, six survivors explained in `doc/spec.rst` | R8 |
 
 Each group's shift hold and shift IR:
 
 | group | shift hold slow (ns) | shift hold fast (ns) | shift power at 1.25 x (mW) | shift IR VDD | shift IR VSS |
 | --- | --- | --- | --- | --- | --- |
-| 0 | 0.223 | 0.055 | 29.3 | 0.55% | 0.59% |
-| 1 | 0.283 | 0.071 | 26.6 | 0.51% | 0.54% |
-| 2 | 0.252 | 0.069 | 29.5 | 0.62% | 0.67% |
-| 3 | 0.327 | 0.085 | 32.3 | 0.94% | 0.96% |
+| 0 | 0.216 | 0.054 | 29.4 | 0.55% | 0.59% |
+| 1 | 0.275 | 0.077 | 26.6 | 0.51% | 0.54% |
+| 2 | 0.271 | 0.054 | 29.6 | 0.62% | 0.67% |
+| 3 | 0.324 | 0.092 | 32.2 | 0.94% | 0.96% |
 
-Shift IR figures are estimates at the typical corner (run R8).
+Shift hold and shift IR come from run R14. Shift IR figures are estimates at the typical corner.
 
 ### Release notes
 
