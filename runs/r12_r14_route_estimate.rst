@@ -121,7 +121,11 @@ R14 closes func setup with the flow's estimate 33 ps from the extracted
 result, against 632 ps in R13, and the skew over every clk pin is within
 0.6 ns. Sign-off's own clock figures for R14 are 0.381 ns of skew, 0.158 ns
 at the port registers and 53.4 ps of clock slew, and its static IR drop
-1.01%. The placed utilization by sign-off's count is 56.36%.
+1.01%. The placed utilization by sign-off's count is 56.36%. Of the
+project's own checks 11 of 12 pass on R14 (``scripts/own_checks.sh``),
+among them every group's shift hold (at least 0.054 ns at the fast
+corner), shift IR, the chains and the BIST, scan, reset and test-mode
+netlist simulations.
 
 What remains
 ------------
