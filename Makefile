@@ -72,7 +72,7 @@ $(BUILD)/route.inputs: $(BUILD)/global_route.inputs FORCE
 	$(call stamp,$<,)
 
 $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
-	$(call stamp,$< flow/route_eco.tcl flow/extract.tcl flow/set_rc.tcl,)
+	$(call stamp,$< flow/route_eco.tcl flow/sram_clock.tcl flow/extract.tcl flow/set_rc.tcl,)
 
 $(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
 	$(call stamp,$<,)
@@ -178,8 +178,8 @@ $(BUILD)/route.done: $(BUILD)/route.inputs $(BUILD)/global_route.done
 	touch $@
 
 # repair on extracted wires, rerouting what it changed, first in func and
-# bist, then in shift and capture, then in func and bist again, then fill
-# cells
+# bist, then in shift and capture, then the SRAM clock pads, then func and
+# bist again and the SRAM clock pads again, then fill cells
 # $(1) is the mode family, $(2) and $(3) the databases in and out, $(4) the parasitics.
 define route_eco
 	INPUT=$(2) OUTPUT=$(3) MODES=$(1) SPEF_PREFIX=$(4) REPORT_DIR=$(BUILD) \
@@ -188,6 +188,17 @@ define route_eco
 	  openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) -log $(LOGS)/5_2_route_eco_$(1).log flow/route_eco.tcl > /dev/null \
 	  || { tail -20 $(LOGS)/5_2_route_eco_$(1).log; exit 1; }
 	grep '^route_eco:' $(LOGS)/5_2_route_eco_$(1).log
+endef
+# SRAM clock pads stepped on the extraction, once ahead of the last pass,
+# whose setup repair then sees the SRAMs' new clocks, and once after it.
+# $(1) is the round, $(2) and $(3) the databases in and out, $(4) the parasitics.
+define sram_clock
+	INPUT=$(2) OUTPUT=$(3) ROUND=$(1) SPEF=$(4)_slow.spef REPORT_DIR=$(BUILD) \
+	  FASTROUTE_TCL=flow/fastroute.tcl LAYER_PARASITICS_FILE=flow/set_rc.tcl \
+	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
+	  openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) -log $(LOGS)/5_2_sram_clock_$(1).log flow/sram_clock.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/5_2_sram_clock_$(1).log; exit 1; }
+	grep '^sram_clock:' $(LOGS)/5_2_sram_clock_$(1).log
 endef
 eco: $(BUILD)/eco.done
 $(BUILD)/eco.done: $(BUILD)/eco.inputs $(BUILD)/route.done
@@ -201,8 +212,15 @@ $(BUILD)/eco.done: $(BUILD)/eco.inputs $(BUILD)/route.done
 	$(call route_eco,test,$(BUILD)/route_functional.odb,$(BUILD)/route_test.odb,$(BUILD)/route_functional)
 	INPUT=$(BUILD)/route_test.odb OUTPUT_PREFIX=$(BUILD)/route_test \
 	  $(ODB_TCL) -log $(LOGS)/5_2_route_test_extract.log flow/extract.tcl > /dev/null
-	$(call route_eco,final,$(BUILD)/route_test.odb,$(RESULTS)/5_2_route.odb,$(BUILD)/route_test)
-	rm -f $(BUILD)/route_functional.odb $(BUILD)/route_test.odb $(BUILD)/route_*.spef
+	$(call sram_clock,1,$(BUILD)/route_test.odb,$(BUILD)/route_clock.odb,$(BUILD)/route_test)
+	INPUT=$(BUILD)/route_clock.odb OUTPUT_PREFIX=$(BUILD)/route_clock \
+	  $(ODB_TCL) -log $(LOGS)/5_2_route_clock_extract.log flow/extract.tcl > /dev/null
+	$(call route_eco,final,$(BUILD)/route_clock.odb,$(BUILD)/route_final.odb,$(BUILD)/route_clock)
+	INPUT=$(BUILD)/route_final.odb OUTPUT_PREFIX=$(BUILD)/route_final \
+	  $(ODB_TCL) -log $(LOGS)/5_2_route_final_extract.log flow/extract.tcl > /dev/null
+	$(call sram_clock,2,$(BUILD)/route_final.odb,$(RESULTS)/5_2_route.odb,$(BUILD)/route_final)
+	rm -f $(BUILD)/route_functional.odb $(BUILD)/route_test.odb $(BUILD)/route_clock.odb $(BUILD)/route_final.odb \
+	  $(BUILD)/route_*.spef
 	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
