@@ -9,6 +9,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # ABC stalls with a long TMPDIR or no terminal type
 export TMPDIR := /tmp
 export TERM ?= xterm
+# Python orders sets of names by a hash seed drawn at each start, so the
+# scripts' database edits could differ between runs. The seed is fixed.
+export PYTHONHASHSEED := 0
 VARIANT ?= base
 RTL_DIR ?= $(CURDIR)/rtl
 

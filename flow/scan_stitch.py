@@ -686,8 +686,8 @@ def main():
         print(f"scan_stitch: chain {index:2d} group {index // CHAINS_PER_GROUP} {len(piece):5d} flops "
               f"{changes} root changes {wire_um / 1000:8.2f} mm")
 
-    # drop the tie cells and nets that drive nothing now
-    for name in old_nets:
+    # drop the tie cells and nets that drive nothing now, in name order
+    for name in sorted(old_nets):
         net = block.findNet(name)
         if any(iterm.isInputSignal() for iterm in net.getITerms()) or net.getBTerms():
             continue
