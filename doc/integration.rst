@@ -10,8 +10,9 @@ and registers are specified in ``interface.rst`` and the structure in
 
 Figures measured on a build name the run in ``runs/`` that gave them.
 Those marked (run R8) come from the last run from a clean checkout, made
-before the flow's last change (``runs/r6_r8_closure.rst``), those marked
-(run R14) from the current flow (``runs/r12_r14_route_estimate.rst``),
+before the flow's later changes (``runs/r6_r8_closure.rst``), those marked
+(run R14) or (run R16) from builds of later flows
+(``runs/r12_r14_route_estimate.rst``, ``runs/r15_r16_sram_clock.rst``),
 those marked (run R4) from
 the run that built release 1.0 (``runs/r4_release.rst``).
 
@@ -573,20 +574,18 @@ Sign-off status
 ---------------
 
 Run R8, one ``make signoff`` from a clean checkout of the flow before its
-last change, gives SIGNOFF PASS: setup, hold, slew, load and port timing
-in every mode and corner, DRC, LVS, antennas and static drop. The current
-flow keeps clock nets off the SRAM rows and estimates the nets that the
-routed repair changes from their global routes. Its build R14, whose last
-two routed passes ran by hand on a clean build, also gives SIGNOFF PASS,
-and its skew over every clk pin is 0.471 ns at the slow corner against
-the block's 0.6 ns (R8: 0.676 ns). A clean-checkout run of the current
-flow has not been made. Every check of the project's own that still
-misses is listed with its figure in ``signoff/pending``. One bears on the
-block's timing inside, not on the chip:
-
-* Five SRAMs are clocked 0.183 to 0.230 ns ahead of the flop mean at the
-  slow corner (run R14), below the plan's window of 0.25 to 0.35 ns.
-  Setup and hold at the SRAM pins are met at every corner.
+later changes, gives SIGNOFF PASS: setup, hold, slew, load and port
+timing in every mode and corner, DRC, LVS, antennas and static drop. The
+later flow keeps clock nets off the SRAM rows, estimates the nets that the
+routed repair changes from their global routes, and sets the SRAM clock
+pads from the extraction of the routed database. Its build R16, whose
+last routed passes ran by hand on a clean build, also gives SIGNOFF PASS
+and passes every check of the project's own: its skew over every clk pin
+is 0.493 ns at the slow corner against the block's 0.6 ns (R8: 0.676 ns),
+and the SRAM clocks stand 0.278 to 0.333 ns ahead of the flop mean, in the
+plan's window of 0.25 to 0.35 ns. The current flow stitches the scan
+chains in a fixed order, which moves the placement, and has no run from a
+clean checkout past global placement; ``signoff/pending`` has no row.
 
 The clock figures in this guide are R8's. When balancing the chip's
 clocks, use the port means above; the port registers' own skew is within

@@ -897,6 +897,11 @@ the macro. DOUT is valid 6.6 ns after the macro's clock in the slow
 remain for the DOUT wire and the skew, plus the 0.25 to 0.35 ns of the
 early SRAM clock. The paths into the SRAMs (address, data and enables) lose
 the same 0.25 to 0.35 ns, which must be checked once the tree is built.
+The flow sets the pads on the SRAM clocks from the extraction of the
+routed database and routes their nets again (``flow/sram_clock.tcl``). In
+run R16 the SRAM clock pins stood 0.278 to 0.333 ns ahead of the flops'
+mean at the slow corner, and the paths into the profile SRAMs, the
+tightest into any SRAM, kept +0.204 ns of setup.
 
 Power grid
 ----------

@@ -11,7 +11,7 @@ the chip's TAP loads.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of run R14 (`flow/gds_picture.py`, see `runs/`). The SRAMs
+The picture is the GDS of run R16 (`flow/gds_picture.py`, see `runs/`). The SRAMs
 stand in four rows of three on the north, south and east edges, the window,
 code unit and filters fill the west strip, and the peak detector sits by
 the east report pins.
@@ -22,18 +22,23 @@ the east report pins.
 SIGNOFF PASS, 30 checks passed** (`runs/r6_r8_closure.rst`). Its one own
 miss was the clock skew (0.676 ns against 0.6 ns).
 
-The current flow differs from R8's in two places: the clock trunk keeps
-every clock net off the SRAM rows, and the routed repair estimates each net
-that it changes from its global route. Its build R14 gives **SIGNOFF PASS,
-30 checks passed**, with the skew at 0.471 ns
-(`runs/r12_r14_route_estimate.rst`). R14 is not one run from a clean
-checkout: R12 built it from a clean checkout up to the routed repair's
-functional pass, and the last two routed passes and the later stages were
-run on that build. A clean-checkout run of the current flow has not been
-made. Of the project's own checks 11 of 12 pass on R14. The one that fails
-is clock_slow, now on the SRAM clock offset: five SRAMs stand 0.183 to
-0.230 ns ahead of the flop mean, below the plan's window of 0.25 to
-0.35 ns. It is listed in `signoff/pending`.
+After R8 the clock trunk keeps every clock net off the SRAM rows, the
+routed repair estimates each net that it changes from its global route
+(R14, `runs/r12_r14_route_estimate.rst`), and `flow/sram_clock.tcl` sets
+the SRAM clock pads from the extraction of the routed database (R16,
+`runs/r15_r16_sram_clock.rst`). **R16 gives SIGNOFF PASS, 30 checks
+passed, and 12 of 12 of the project's own checks pass**, with the skew
+at 0.493 ns and the SRAM clocks 0.278 to 0.333 ns ahead of the flop mean.
+R16 is not one run from a clean checkout: it is R14's build (R12's clean
+checkout up to the routed repair's functional pass, the test pass run by
+hand) with the rest of the routed repair of commit a9e4e28 run by hand,
+then `make signoff` in that build.
+
+The current flow also stitches the scan chains in a fixed order (commit
+eb7e29e): before it, two clean checkouts of the same flow gave different
+placed databases (R12 and R15). That change moves the placement, and the
+current flow has no run past global placement. `signoff/pending` has no
+row.
 
 RTL freeze: the RTL was frozen at commit 89f71cf. The accumulator pipeline
 of each antenna and the BIST row stages were added after freeze for R2's
@@ -46,35 +51,35 @@ Figures name the run in `runs/` that gave them.
 | cells (buffers and ties aside) | about 33,000 | 37,278 logic cells and 9,212 registers in the flow's synthesis | R8 |
 | FILTER_CHIPS | 32 to 64 | 64 | S1 |
 | throughput | 2,000 partials per 1,000 cycles | 2,000 | R8 (bench workload) |
-| starting utilization | 52% | 52.32% at the floorplan; 53.19% placed, 56.36% routed (sign-off's count) | R14 |
+| starting utilization | 52% | 52.32% at the floorplan; 53.19% placed, 56.35% routed (sign-off's count) | R16 |
 | die | 1.6:1, at most 4,860,000 um2 | 2,774.88 x 1,751.40 um, 4,859,925 um2 | R8 |
-| setup, every mode, slow corner | 0 ns | func and bist +0.198 ns, shift and capture +0.438 ns | R14 |
-| hold, every mode and corner | 0 ns | func and bist +0.161 ns (slow), +0.102 ns (typical), +0.053 ns (fast); shift and capture +0.216, +0.118, +0.053 ns | R14 |
-| flow's slack against sign-off's | within 25 ps | equal in every mode at the slow and fast corners | R14 |
-| shift hold per group, Q to SI | 0.03 ns margin | slow 0.216 / 0.275 / 0.271 / 0.324, fast 0.054 / 0.077 / 0.054 / 0.092 ns | R14 |
-| clock insertion, slow | 3.0 ns | 2.243 to 2.714 ns (fast 0.982 to 1.215) | R14 |
-| clock skew, every clk pin | 0.6 ns | 0.471 ns slow, 0.233 ns fast; the flops alone spread 0.401 ns slow, against the plan's 0.25 ns (R8: 0.676 ns, a miss) | R14 |
-| SRAM clock ahead of the flop mean, slow | 0.25 to 0.35 ns (plan) | **0.183 to 0.311 ns (miss)** (R8: 0.255 to 0.323 ns) | R14 |
-| slew, load, fanout | Liberty's limits | 0 pins over; clock pin slew 53.4 ps at the typical corner (limit 150) | R14 |
-| antenna ratio | kit's rules | clean | R14 |
-| static IR per rail, workload | 1.6% | VDD 0.95%, VSS 1.01% (R8's workload power of 99.84 mW, typical corner) | R14 |
-| shift IR per group at 1.25 x, 50% toggle | 2% | VDD / VSS 0.55 / 0.59, 0.51 / 0.54, 0.62 / 0.67, 0.94 / 0.96% | R14 (estimate: typical corner) |
-| hold buffers | under 8% of cell area | 1.67% | R14 |
-| scan chains | 16, within 5% | 572 to 580 flops, groups of 2,288 / 2,293 / 2,290 / 2,318 | R14 |
-| DRC, LVS | clean | clean (main deck), LVS clean | R14 |
-| BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | R14 |
+| setup, every mode, slow corner | 0 ns | func and bist +0.204 ns, shift and capture +0.438 ns | R16 |
+| hold, every mode and corner | 0 ns | func and bist +0.190 ns (slow), +0.093 ns (typical), +0.037 ns (fast); shift and capture +0.222, +0.119, +0.053 ns | R16 |
+| flow's slack against sign-off's | within 25 ps | equal in every mode at the slow and fast corners | R16 |
+| shift hold per group, Q to SI | 0.03 ns margin | slow 0.222 / 0.274 / 0.271 / 0.324, fast 0.062 / 0.077 / 0.054 / 0.092 ns | R16 |
+| clock insertion, slow | 3.0 ns | 2.221 to 2.714 ns (fast 0.983 to 1.215) | R16 |
+| clock skew, every clk pin | 0.6 ns | 0.493 ns slow, 0.232 ns fast; the flops alone spread 0.400 ns slow, against the plan's 0.25 ns (R8: 0.676 ns, a miss) | R16 |
+| SRAM clock ahead of the flop mean, slow | 0.25 to 0.35 ns (plan) | 0.278 to 0.333 ns (R14: 0.183 to 0.311 ns, a miss) | R16 |
+| slew, load, fanout | Liberty's limits | 0 pins over; clock pin slew 53.4 ps at the typical corner (limit 150) | R16 |
+| antenna ratio | kit's rules | clean | R16 |
+| static IR per rail, workload | 1.6% | VDD 0.95%, VSS 1.01% (workload power 99.5 mW, typical corner) | R16 |
+| shift IR per group at 1.25 x, 50% toggle | 2% | VDD / VSS 0.55 / 0.59, 0.51 / 0.54, 0.62 / 0.67, 0.94 / 0.96% | R16 (estimate: typical corner) |
+| hold buffers | under 8% of cell area | 1.65% | R16 |
+| scan chains | 16, within 5% | 572 to 580 flops, groups of 2,288 / 2,293 / 2,290 / 2,318 | R16 |
+| DRC, LVS | clean | clean (main deck), LVS clean | R16 |
+| BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | R16 |
 | bench, coverage, mutants | 12 runs, 90%, survivors explained | 12 pass; 99.17% lines, 98.44% branches; 26/30 and 18/20, six survivors explained in `doc/spec.rst` | R8 |
 
 Each group's shift hold and shift IR:
 
 | group | shift hold slow (ns) | shift hold fast (ns) | shift power at 1.25 x (mW) | shift IR VDD | shift IR VSS |
 | --- | --- | --- | --- | --- | --- |
-| 0 | 0.216 | 0.054 | 29.4 | 0.55% | 0.59% |
-| 1 | 0.275 | 0.077 | 26.6 | 0.51% | 0.54% |
-| 2 | 0.271 | 0.054 | 29.6 | 0.62% | 0.67% |
-| 3 | 0.324 | 0.092 | 32.2 | 0.94% | 0.96% |
+| 0 | 0.222 | 0.062 | 29.3 | 0.55% | 0.59% |
+| 1 | 0.274 | 0.077 | 26.6 | 0.51% | 0.54% |
+| 2 | 0.271 | 0.054 | 29.5 | 0.62% | 0.67% |
+| 3 | 0.324 | 0.092 | 32.1 | 0.94% | 0.96% |
 
-Shift hold and shift IR come from run R14. Shift IR figures are estimates at the typical corner.
+Shift hold and shift IR come from run R16. Shift IR figures are estimates at the typical corner.
 
 ### Release notes
 
@@ -87,24 +92,31 @@ ahead of the flop mean. That took R4's hold, slew, load and DRC misses and
 R5's IR miss to the SIGNOFF PASS of R8. After R8 the clock trunk keeps
 clock nets off the SRAM rows, and the routed repair takes the estimate of
 each net it changes from the net's global route, which took the skew from
-0.676 to 0.471 ns with func setup at +0.198 ns (R14).
+0.676 to 0.471 ns with func setup at +0.198 ns (R14). The SRAM clock pads
+are then set from the extracted routed database, which brought the SRAM
+clocks into the plan's window (R16), and the scan stitching now repeats
+from run to run.
 
 ### What is open
 
-- SRAM clock offset: five SRAMs stand 0.183 to 0.230 ns ahead of the flop
-  mean at the slow corner, below the plan's window of 0.25 to 0.35 ns
-  (R14). The routed repair sets the SRAM clock pads in its first pass
-  only, and the later passes move them after rerouting. Timing at the SRAM
-  pins meets at every corner.
-- The current flow has no run from a clean checkout. R14 ran the last two
-  routed passes by hand on R12's clean build (see Status).
+- The current flow (commit eb7e29e and later) has no run past global
+  placement. R16, which passes every check, ran the new SRAM clock step by
+  hand on R14's build, and the fixed stitching order since then moves the
+  placement. One `make signoff` from a clean checkout is the next run.
+- R15, one `make signoff` from a clean checkout of fe318f1 (the flow of
+  R14), gave a different placed database from R12's for the same flow; the
+  cause was the stitching order (`runs/r15_r16_sram_clock.rst`).
+- The routed repair's functional pass still steps the SRAM clock pads on
+  its estimates, which were up to 0.09 ns off the extraction (R14);
+  `flow/sram_clock.tcl` then mends them on the extraction. In R16 the
+  mend took out five pads and cost the profile SRAMs' input paths about
+  0.1 ns of setup, which the last pass repaired (+0.204 ns).
 - The routed repair runs `repair_design` again on placement estimates
-  where a global-route estimate stops it (RSZ-0074). In R14 this happened
-  in the test and final passes.
-- The routed passes took 62, 35 and 37 minutes in R12 and R14, against
-  50 minutes for all three in R8. R12 to R14 ran side by side with other
-  jobs, so the times do not compare directly.
-- The flops spread 0.401 ns at the slow corner (R14), against the plan's
+  where a global-route estimate stops it (RSZ-0074). In R14 and R16 this
+  happened in the test and final passes.
+- Each SRAM clock round reroutes a handful of nets but costs a detailed
+  route over the whole block (18.5 minutes in R16).
+- The flops spread 0.400 ns at the slow corner (R16), against the plan's
   0.25 ns. No check judges this budget; the skew check carries it.
 - The kit's extra DRC rule sets are left out, as at every run above 10,000
   cells.
