@@ -55,7 +55,8 @@ or puts a buf_2 in front of early pins. Each pad's delay is read from the
 extraction before the edit. The changed nets lose their wires and are
 routed again, with the antenna repair of the routed repair. The Makefile
 runs it once after the test pass, so that the final pass's setup repair
-sees the new SRAM clocks, and once after the final pass.
+sees the new SRAM clocks, and once after the final pass. No run has yet
+had an early pin, so the branch that puts a pad in has not run.
 
 On R14's final database (a trial, not part of the flow), it took out five
 pads and gave 0.284 to 0.333 ns once extracted, against 0.286 to 0.331 ns
