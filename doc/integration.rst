@@ -583,9 +583,12 @@ last routed passes ran by hand on a clean build, also gives SIGNOFF PASS
 and passes every check of the project's own: its skew over every clk pin
 is 0.493 ns at the slow corner against the block's 0.6 ns (R8: 0.676 ns),
 and the SRAM clocks stand 0.278 to 0.333 ns ahead of the flop mean, in the
-plan's window of 0.25 to 0.35 ns. The current flow stitches the scan
-chains in a fixed order, which moves the placement, and has no run from a
-clean checkout past global placement; ``signoff/pending`` has no row.
+plan's window of 0.25 to 0.35 ns. Run R15, a clean checkout of the flow
+before the SRAM clock step, gives SIGNOFF FAIL: func and bist hold at the
+fast corner miss by 0.006 ns at two write-data pins of the SRAM
+u_acc_a0_b1, a miss inside the block. The current flow stitches the scan
+chains in a fixed order, which moves the placement, and has no finished
+run from a clean checkout; ``signoff/pending`` has no row.
 
 The clock figures in this guide are R8's. When balancing the chip's
 clocks, use the port means above; the port registers' own skew is within

@@ -221,3 +221,23 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - 0 (main deck), LVS clean
      - 1,120,292 without macros
      - ``r15_r16_sram_clock.rst``
+   * - R15
+     - fe318f1 (clean checkout)
+     - GDS, views and whole sign-off, SIGNOFF FAIL (29 passed; slack: func and bist hold at the fast corner); own checks 11 of 12
+     - +0.152
+     - 0.00
+     - -0.006 (fast, miss)
+     - 0
+     - 0 (main deck), LVS clean
+     - not counted
+     - ``r15_r16_sram_clock.rst``
+   * - R17
+     - da4ab2e (clean checkout)
+     - global route; detailed route not finished when recorded
+     - +0.026 (placed)
+     - 0.00
+     - not read
+     - 0
+     - not run
+     - not counted
+     - ``r15_r16_sram_clock.rst``

@@ -154,3 +154,65 @@ in name order (commit eb7e29e), it gave the same one (sha1 fb681278) under
 both seeds. The Makefile now also fixes the seed. The placement of commit
 eb7e29e therefore differs from that of R12 to R16, and no run of it past
 global placement has been made.
+
+Results of R15
+--------------
+
+R15, one ``make signoff`` from a clean checkout of fe318f1 with an empty
+build folder, ends in **SIGNOFF FAIL: 29 checks passed, slack failed** on
+hold at the fast corner in func and bist:
+
+.. code-block:: text
+
+   fail hold/func/fast_1p32V_m40C: -0.005658 ns (at least 0), u_acc/sum_a0[3]$_DFF_P_/Q to u_acc/u_acc_a0_b1/u_macro/A_DIN[3]; 2 of 19083 endpoints miss, by 0.009695 ns in all
+
+The path is the accumulator's write data: sum_a0[3], a buf_8 (load_slew),
+a buf_4 (wire) and the SRAM pin, 0.40 ns of data path and no hold buffer.
+The SRAM's clock stands 0.218 ns ahead of the flop mean at the slow corner,
+late by the plan, so its input hold is short. The final pass estimated
+func hold +0.224 ns at the slow corner and +0.056 ns at the fast one after
+its repair; the extracted database reads +0.042 and -0.006 ns. Its slew
+repair had stopped on RSZ-0074 and run again on placement estimates, and
+both buffers on the path carry that repair's names, so the two buffers'
+nets may have been estimated from placement; this was not traced further.
+The same path is R16's worst func hold, +0.037 ns, with that SRAM's clock
+0.314 ns ahead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - R15 (clean checkout of fe318f1)
+   * - setup, func and bist / shift and capture, slow
+     - +0.152 / +0.404 ns (flow and sign-off equal)
+   * - hold, func and bist, slow / typical / fast
+     - +0.042 / +0.034 / -0.006 ns (miss)
+   * - hold, shift and capture, slow / typical / fast
+     - +0.222 / +0.121 / +0.050 ns
+   * - SRAM clock ahead of the flop mean, slow
+     - 0.182 to 0.314 ns (miss)
+   * - clk skew over every pin, slow / fast
+     - 0.481 / 0.237 ns
+   * - shift hold per group, slow / fast
+     - 0.222 / 0.270 / 0.273 / 0.323 and 0.055 / 0.078 / 0.052 / 0.031 ns
+   * - shift IR per group, VDD / VSS (estimate)
+     - 0.55 / 0.59, 0.51 / 0.54, 0.62 / 0.67, 0.94 / 0.96%
+   * - hold buffers, chains
+     - 1.66% of cell area; 572 to 580 flops
+   * - static IR, utilization (sign-off)
+     - 1.01%; 56.36% routed
+   * - project's own checks
+     - 11 of 12 (clock_slow on the SRAM offset)
+
+The fast-corner shift hold of group 3 is 0.031 ns, at
+u_acc/u_acc_a1_b0/rd_data[0], just over the 0.03 ns margin. R15's stage
+times, beside R16 and the CI run: synthesis to placement 8 minutes, clock
+tree and test-mode repair 13, global route 8, detailed route 55, the
+three routed passes 54, 41 and 31, fill cells to GDS 5, sign-off 30 and
+own checks 24 minutes; about 4 h 35 min in all.
+
+Run R17, a clean checkout of da4ab2e (the current flow), was started
+after R16. Its placement stage gave the same database as the seed trial
+above (sha1 fb681278); its placed setup (+0.026 ns after legalization)
+and global route (no overflow) equal R15's. It had not finished the
+detailed route when these records were written.

@@ -34,11 +34,18 @@ checkout up to the routed repair's functional pass, the test pass run by
 hand) with the rest of the routed repair of commit a9e4e28 run by hand,
 then `make signoff` in that build.
 
+**The last run from a clean checkout, R15 (commit fe318f1, the flow of
+R14), gives SIGNOFF FAIL**: 29 checks pass, and hold at the fast corner
+in func and bist misses by 0.006 ns on two SRAM write-data pins of
+u_acc_a0_b1, whose clock stood 0.218 ns ahead, late by the plan. Its own
+checks pass 11 of 12 (the SRAM clock offset, 0.182 ns).
+
 The current flow also stitches the scan chains in a fixed order (commit
 eb7e29e): before it, two clean checkouts of the same flow gave different
 placed databases (R12 and R15). That change moves the placement, and the
-current flow has no run past global placement. `signoff/pending` has no
-row.
+current flow has no finished run. `signoff/pending` has no row, since no
+run of the current flow has failed a check; R15's misses are of the flow
+before the SRAM clock step.
 
 RTL freeze: the RTL was frozen at commit 89f71cf. The accumulator pipeline
 of each antenna and the BIST row stages were added after freeze for R2's
@@ -104,8 +111,13 @@ from run to run.
   hand on R14's build, and the fixed stitching order since then moves the
   placement. One `make signoff` from a clean checkout is the next run.
 - R15, one `make signoff` from a clean checkout of fe318f1 (the flow of
-  R14), gave a different placed database from R12's for the same flow; the
-  cause was the stitching order (`runs/r15_r16_sram_clock.rst`).
+  R14), failed func and bist hold at the fast corner by 0.006 ns at
+  u_acc_a0_b1's write data, where the final pass had estimated +0.056 ns.
+  The estimate error on that path (0.06 ns fast, 0.18 ns slow) is not
+  traced; the SRAM clock step makes that SRAM's clock earlier, which adds
+  hold there (R16: +0.037 ns on the same path). R15 also gave a different
+  placed database from R12's for the same flow; the cause was the
+  stitching order (`runs/r15_r16_sram_clock.rst`).
 - The routed repair's functional pass still steps the SRAM clock pads on
   its estimates, which were up to 0.09 ns off the extraction (R14);
   `flow/sram_clock.tcl` then mends them on the extraction. In R16 the
