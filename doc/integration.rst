@@ -579,7 +579,7 @@ timing in every mode and corner, DRC, LVS, antennas and static drop. The
 later flow keeps clock nets off the SRAM rows, estimates the nets that the
 routed repair changes from their global routes, and sets the SRAM clock
 pads from the extraction of the routed database. Its build R16, whose
-last routed passes ran by hand on a clean build, also gives SIGNOFF PASS
+last routed passes ran outside make on a clean build, also gives SIGNOFF PASS
 and passes every check of the project's own: its skew over every clk pin
 is 0.493 ns at the slow corner against the block's 0.6 ns (R8: 0.676 ns),
 and the SRAM clocks stand 0.278 to 0.333 ns ahead of the flop mean, in the

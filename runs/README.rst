@@ -212,7 +212,7 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - not counted
      - ``r12_r14_route_estimate.rst``
    * - R16
-     - R14's test pass, then the routed repair of a9e4e28 by hand, then ``make signoff``
+     - R14's test pass, then the routed repair of a9e4e28 outside make, then ``make signoff``
      - SIGNOFF PASS, 30 checks; own checks 12 of 12; SRAM offset 0.278 to 0.333 ns
      - +0.204
      - 0.00

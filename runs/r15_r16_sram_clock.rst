@@ -1,5 +1,5 @@
 Runs R15 and R16: SRAM clock pads on extracted wires, and a repeatable stitch
-============================================================================
+=============================================================================
 
 R14 left five SRAM clocks 0.183 to 0.230 ns ahead of the flop mean at the
 slow corner, below the plan's window of 0.25 to 0.35 ns. These runs find
@@ -9,7 +9,7 @@ why two clean checkouts of the same flow gave different databases.
 * R15 is one ``make signoff`` in a fresh clone of commit fe318f1 (the flow
   of R14) with an empty build folder.
 * R16 is R14's build from the routed repair's test pass on, with the
-  routed repair of commit a9e4e28 run by hand with the Makefile's
+  routed repair of commit a9e4e28 run outside make with the Makefile's
   settings (``flow/sram_clock.tcl`` round 1, extraction, the final pass,
   extraction, round 2, fill cells), then ``make signoff`` for the remaining
   stages in the same build. R16 is not a clean-checkout run.

@@ -30,9 +30,10 @@ the SRAM clock pads from the extraction of the routed database (R16,
 passed, and 12 of 12 of the project's own checks pass**, with the skew
 at 0.493 ns and the SRAM clocks 0.278 to 0.333 ns ahead of the flop mean.
 R16 is not one run from a clean checkout: it is R14's build (R12's clean
-checkout up to the routed repair's functional pass, the test pass run by
-hand) with the rest of the routed repair of commit a9e4e28 run by hand,
-then `make signoff` in that build.
+checkout up to the routed repair's functional pass, the test pass run
+outside make) with the rest of the routed repair of commit a9e4e28 run
+outside make with the Makefile's settings, then `make signoff` in that
+build.
 
 **The last run from a clean checkout, R15 (commit fe318f1, the flow of
 R14), gives SIGNOFF FAIL**: 29 checks pass, and hold at the fast corner
