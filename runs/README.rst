@@ -233,8 +233,8 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - ``r15_r16_sram_clock.rst``
    * - R17
      - da4ab2e (clean checkout)
-     - global route; detailed route not finished when recorded
-     - +0.026 (placed)
+     - detailed route; routed repair's functional pass not finished when recorded
+     - +0.026 (placed), -0.161 (routed, before the routed repair)
      - 0.00
      - not read
      - 0

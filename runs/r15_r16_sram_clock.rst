@@ -214,5 +214,8 @@ own checks 24 minutes; about 4 h 35 min in all.
 Run R17, a clean checkout of da4ab2e (the current flow), was started
 after R16. Its placement stage gave the same database as the seed trial
 above (sha1 fb681278); its placed setup (+0.026 ns after legalization)
-and global route (no overflow) equal R15's. It had not finished the
-detailed route when these records were written.
+and global route (no overflow) equal R15's. Its detailed route took 50
+minutes, and the routed repair's functional pass read the routed database
+at func setup -0.161 ns (slow) and hold -0.006 ns (fast) before its
+repairs, against R15's -0.131 and -0.006 ns. It had not finished the
+functional pass when these records were written.
