@@ -36,7 +36,7 @@ SDC_FILES = $(sort $(wildcard sdc/*.sdc))
 FLOORPLAN_FILES = flow/floorplan_util.py flow/scan_swap.py flow/place_macros.py flow/place_pins.py \
   flow/tapcell.tcl flow/pdn.tcl flow/supply_pins.tcl
 
-.PHONY: all synth floorplan global-place place cts global-route route eco final gds reports views signoff ci-flow ci-checks \
+.PHONY: all synth floorplan global-place place cts global-route route eco hold final gds reports views signoff ci-flow ci-checks \
   early check-floorplan picture report clean FORCE
 all: place
 
@@ -77,7 +77,10 @@ $(BUILD)/route.inputs: $(BUILD)/global_route.inputs FORCE
 $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 	$(call stamp,$< flow/route_eco.tcl flow/sram_clock.tcl flow/extract.tcl flow/set_rc.tcl,)
 
-$(BUILD)/final.inputs: $(BUILD)/eco.inputs FORCE
+$(BUILD)/hold.inputs: $(BUILD)/eco.inputs FORCE
+	$(call stamp,$< flow/hold_scan.tcl flow/hold_eco.tcl flow/extract.tcl flow/set_rc.tcl $(SDC_FILES),)
+
+$(BUILD)/final.inputs: $(BUILD)/hold.inputs FORCE
 	$(call stamp,$<,)
 
 $(BUILD)/reports.inputs: $(BUILD)/final.inputs FORCE
@@ -206,7 +209,7 @@ endef
 eco: $(BUILD)/eco.done
 $(BUILD)/eco.done: $(BUILD)/eco.inputs $(BUILD)/route.done
 	@echo "== routed repair ($(VARIANT))"
-	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(BUILD)/route_repaired.odb
 	INPUT=$(RESULTS)/5_2_route_unrepaired.odb OUTPUT_PREFIX=$(BUILD)/route_unrepaired \
 	  $(ODB_TCL) -log $(LOGS)/5_2_route_extract.log flow/extract.tcl > /dev/null
 	$(call route_eco,functional,$(RESULTS)/5_2_route_unrepaired.odb,$(BUILD)/route_functional.odb,$(BUILD)/route_unrepaired)
@@ -227,9 +230,38 @@ $(BUILD)/eco.done: $(BUILD)/eco.inputs $(BUILD)/route.done
 	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# hold repair on the extracted routed database
+# The routed repair's result is kept as route_repaired.odb, so that this
+# stage alone can run again; each mode at each corner is tabled by
+# hold_scan.tcl, and hold_eco.tcl writes the new 5_route.odb.
+HOLD_TABLES := $(BUILD)/hold
+hold: $(BUILD)/hold.done
+$(BUILD)/hold.done: $(BUILD)/hold.inputs $(BUILD)/eco.done
+	@echo "== hold repair ($(VARIANT))"
+	rm -f $(RESULTS)/6_*
+	test -f $(BUILD)/route_repaired.odb || cp $(RESULTS)/5_route.odb $(BUILD)/route_repaired.odb
+	INPUT=$(BUILD)/route_repaired.odb OUTPUT_PREFIX=$(BUILD)/route_repaired \
+	  $(ODB_TCL) -log $(LOGS)/5_4_hold_extract.log flow/extract.tcl > /dev/null
+	rm -rf $(HOLD_TABLES) && mkdir -p $(HOLD_TABLES)
+	for mode in $(MODES); do for corner in slow typ fast; do echo $$mode $$corner; done; done \
+	  | xargs -P 4 -L 1 sh -c 'MODE=$$0 CORNER=$$1 ODB=$(BUILD)/route_repaired.odb SPEF=$(BUILD)/route_repaired_$$1.spef \
+	      OUT=$(HOLD_TABLES)/hold_$$0_$$1.txt openroad -exit -no_init -no_splash -threads 2 \
+	      -log $(HOLD_TABLES)/hold_$$0_$$1.log flow/hold_scan.tcl > /dev/null'
+	cat $(HOLD_TABLES)/hold_*.log | grep '^hold_scan:' | sort | tee $(HOLD_TABLES)/summary.txt
+	test $$(wc -l < $(HOLD_TABLES)/summary.txt) -eq 12
+	INPUT=$(BUILD)/route_repaired.odb OUTPUT=$(RESULTS)/5_route.odb TABLES=$(HOLD_TABLES) \
+	  SPEF_PREFIX=$(BUILD)/route_repaired REPORT_DIR=$(BUILD) FILL_CELLS="$(call setting,FILL_CELLS)" \
+	  FASTROUTE_TCL=flow/fastroute.tcl LAYER_PARASITICS_FILE=flow/set_rc.tcl \
+	  MIN_ROUTING_LAYER=$(call setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call setting,MAX_ROUTING_LAYER) \
+	  openroad -exit -no_init -no_splash -threads $(ROUTE_CORES) -log $(LOGS)/5_4_hold_eco.log flow/hold_eco.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/5_4_hold_eco.log; exit 1; }
+	grep '^hold_eco:' $(LOGS)/5_4_hold_eco.log
+	rm -f $(BUILD)/route_repaired_*.spef
+	touch $@
+
 # metal fill, final database, extraction and GDS
 final: $(BUILD)/final.done
-$(BUILD)/final.done: $(BUILD)/final.inputs $(BUILD)/eco.done
+$(BUILD)/final.done: $(BUILD)/final.inputs $(BUILD)/hold.done
 	@echo "== final ($(VARIANT))"
 	rm -f $(RESULTS)/6_*
 	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

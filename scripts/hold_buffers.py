@@ -7,8 +7,9 @@ import sys
 import odb
 
 LIMIT_PCT = 8.0
-# repair_timing names the buffers it adds for hold hold1, hold2 and so on
-HOLD_NAME = re.compile(r"^hold\d+$")
+# repair_timing names the buffers it adds for hold hold1, hold2 and so on;
+# the hold step (flow/hold_eco.tcl) names its delay cells hold_eco_0 and on
+HOLD_NAME = re.compile(r"^(hold\d+|hold_eco_\d+)$")
 PHYSICAL_ONLY = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antennanp", "sg13g2_tiehi", "sg13g2_tielo")
 
 
