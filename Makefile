@@ -78,13 +78,13 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 	$(call stamp,$< flow/route_eco.tcl flow/sram_clock.tcl flow/extract.tcl flow/set_rc.tcl,)
 
 $(BUILD)/hold.inputs: $(BUILD)/eco.inputs FORCE
-	$(call stamp,$< flow/hold_scan.tcl flow/hold_eco.tcl flow/extract.tcl flow/set_rc.tcl $(SDC_FILES),)
+	$(call stamp,$< flow/hold_scan.tcl flow/hold_eco.tcl flow/corner_libs.tcl flow/reroute.tcl flow/extract.tcl flow/set_rc.tcl $(SDC_FILES),)
 
 $(BUILD)/final.inputs: $(BUILD)/hold.inputs FORCE
 	$(call stamp,$<,)
 
 $(BUILD)/reports.inputs: $(BUILD)/final.inputs FORCE
-	$(call stamp,$< flow/extract.tcl flow/report_modes.tcl flow/write_views.tcl $(SDC_FILES),)
+	$(call stamp,$< flow/extract.tcl flow/report_modes.tcl flow/write_views.tcl flow/corner_libs.tcl $(SDC_FILES),)
 
 # synthesis
 synth: $(BUILD)/synth.done

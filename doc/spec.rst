@@ -903,6 +903,17 @@ run R16 the SRAM clock pins stood 0.278 to 0.333 ns ahead of the flops'
 mean at the slow corner, and the paths into the profile SRAMs, the
 tightest into any SRAM, kept +0.204 ns of setup.
 
+The early SRAM clock leaves the least functional hold at the SRAMs'
+write-data pins: in run R15 sign-off read -0.006 ns at the fast corner at
+u_acc_a0_b1's A_DIN[3], where the last routed pass had estimated
++0.056 ns. After the routed repair the flow therefore reads hold and setup
+at every endpoint in each mode and corner from the extracted database
+(``flow/hold_scan.tcl``) and puts the smallest delay cell that lifts a pin
+under 0.03 ns to 0.06 ns, within the pin's setup, in front of it
+(``flow/hold_eco.tcl``). On R15's routed database (run R18) it put five
+such cells at write-data pins of u_acc_a0_b1, a0_b2 and a0_b3, and the
+least hold in func and bist rose to +0.033 ns at the fast corner.
+
 Power grid
 ----------
 

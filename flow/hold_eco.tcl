@@ -22,8 +22,6 @@
 # REPORT_DIR: the router's reports.
 
 set start [clock seconds]
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 proc say {text} {
   puts "hold_eco: $text"
@@ -97,12 +95,9 @@ if {![dict size $short]} {
 
 # the three corners, with the extracted wires of every net
 define_corners {*}$corners
+source flow/corner_libs.tcl
 foreach corner $corners {
-  set cell_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
-  set sram_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
-  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_lib.lib
-  read_liberty -corner $corner $srams/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_lib.lib
-  read_liberty -corner $corner $srams/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_lib.lib
+  read_corner_libs $corner $corner
 }
 read_db $::env(INPUT)
 set ::clock_tree_built 1
@@ -236,36 +231,9 @@ detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "hold_eco: net $name not found after the edit"
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 say "[llength $inserted] delay cells put in, $left pins left, [dict size $touched] nets to reroute"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORT_DIR)/5_hold_eco_drc.rpt -or_seed 1 -verbose 0]
-detailed_route {*}$route_args
-
-# repair antennas on the new wires, as the routed repair does
-set rounds 0
-set violations [check_antennas]
-while {$violations && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-  set now [check_antennas]
-  if {$now >= $violations} {
-    set violations $now
-    break
-  }
-  set violations $now
-}
-set violations [check_antennas -report_file $::env(REPORT_DIR)/5_hold_eco_antennas.log]
+source flow/reroute.tcl
+lassign [reroute_nets [dict keys $touched] $::env(REPORT_DIR)/5_hold_eco] rounds violations
 say "$rounds antenna repair rounds, [expr {$violations ? "antenna violations left" : "no antenna violation"}]"
 
 filler_placement $::env(FILL_CELLS)

@@ -7,13 +7,8 @@
 # ns; a slack is "inf" where no path of this mode reaches the pin.
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set corner_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
-set sram_lib [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$corner_lib.lib
-read_liberty $srams/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_lib.lib
-read_liberty $srams/RM_IHPSG13_1P_512x32_c2_bm_bist_$sram_lib.lib
+source flow/corner_libs.tcl
+read_corner_libs $corner
 read_db $::env(ODB)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1

@@ -143,7 +143,7 @@ from run to run.
 | `model/` | bit-exact reference model in Python and its tests |
 | `tb/`, `tests/` | self-checking top-level testbench, case generator and generated cases (`tests/cases/`), netlist testbenches (`tests/netlist/`) |
 | `sdc/` | constraints for the modes func, shift, capture and bist |
-| `flow/` | OpenROAD-flow-scripts settings, Tcl hooks (clock trunk, repair, routed repair, views) and Python floorplan and scan scripts |
+| `flow/` | OpenROAD-flow-scripts settings, Tcl hooks (clock trunk, repair, routed repair, SRAM clock and hold steps, views) and Python floorplan and scan scripts |
 | `signoff/` | sign-off configuration, the specification's limits and the open items (`pending`) |
 | `scripts/` | the project's own checks and the CI script |
 | `runs/` | table of runs, run records and pictures |
@@ -177,7 +177,8 @@ The whole sign-off is
     make signoff
 
 which builds the block from synthesis to GDS (clock tree, global route,
-detailed route, routed repair, fill), extracts it at each corner as
+detailed route, routed repair, hold repair on the extracted routed
+database, fill), extracts it at each corner as
 sign-off does and writes the flow's timing report for each mode and corner
 to `build/reports/base/`, writes the hand-off views to `build/views/base/`
 (GDS, LEF, Liberty at the slow, fast and typical corners, each written in
@@ -193,6 +194,6 @@ a clean checkout, most of it in detailed routing and the routed repair
 then writes the hand-off excerpts of the run into `runs/`.
 
 Single stages: `make synth`, `floorplan`, `global-place`, `place`, `cts`,
-`global-route`, `route`, `eco`, `final`, `reports`, `views`. Every stage reruns when
+`global-route`, `route`, `eco`, `hold`, `final`, `reports`, `views`. Every stage reruns when
 the content of its inputs changes. Results go to `build/`, which is best
 made a link to a folder outside the checkout.
