@@ -241,3 +241,13 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - not run
      - not counted
      - ``r15_r16_sram_clock.rst``
+   * - R18
+     - R15's routed repair result, the hold step of d7350d5 outside make, then R15's flow (fe318f1) to GDS and ``signoff run``
+     - SIGNOFF PASS, 30 checks; own checks not run
+     - +0.152
+     - 0.00
+     - +0.033 (fast)
+     - 0 (R15's global route)
+     - 0 (main deck), LVS clean
+     - 1,120,706 without macros
+     - ``r17_r18_hold_step.rst``
