@@ -9,12 +9,9 @@ and registers are specified in ``interface.rst`` and the structure in
 ``spec.rst``. This guide adds what the chip needs around them.
 
 Figures measured on a build name the run in ``runs/`` that gave them.
-Those marked (run R8) come from the last run from a clean checkout, made
-before the flow's later changes (``runs/r6_r8_closure.rst``), those marked
-(run R14) or (run R16) from builds of later flows
-(``runs/r12_r14_route_estimate.rst``, ``runs/r15_r16_sram_clock.rst``),
-those marked (run R4) from
-the run that built release 1.0 (``runs/r4_release.rst``).
+Those marked (run R17) come from the last run from a clean checkout, of
+the current flow (``runs/r17_r18_hold_step.rst``), those marked (run R4)
+from the run that built release 1.0 (``runs/r4_release.rst``).
 
 Outline
 -------
@@ -164,34 +161,34 @@ therefore split per rail: the block takes the drop it measures, and the
 chip must keep its own drop, at 1.25 times the block's current, within
 what is left.
 
-At the workload's power of 99.84 mW (run R8, estimate at the typical
-corner) each rail carries 83.2 mA, or 104.0 mA at 1.25 times:
+At the workload's power of 99.50 mW (run R17, estimate at the typical
+corner) each rail carries 82.9 mA, or 103.6 mA at 1.25 times:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block at the workload (run R8)
-     - block at 1.25 times (run R8)
-     - left for the chip at 1.25 times (run R8)
-     - chip resistance to the six pins (run R8)
+     - block at the workload (run R17)
+     - block at 1.25 times (run R17)
+     - left for the chip at 1.25 times (run R17)
+     - chip resistance to the six pins (run R17)
    * - VDD
-     - 0.952% (11.4 mV)
-     - 1.190% (14.3 mV)
-     - 0.810% (9.7 mV)
-     - 0.093 ohm at most
+     - 0.951% (11.4 mV)
+     - 1.189% (14.3 mV)
+     - 0.811% (9.7 mV)
+     - 0.094 ohm at most
    * - VSS
-     - 1.015% (12.2 mV)
-     - 1.268% (15.2 mV)
-     - 0.732% (8.8 mV)
-     - 0.084 ohm at most
+     - 1.011% (12.1 mV)
+     - 1.263% (15.2 mV)
+     - 0.737% (8.8 mV)
+     - 0.085 ohm at most
 
 These figures rest on the power at the typical corner alone, so they are
 estimates at the other corners.
 
-Scan shift draws less. The worst group reaches 0.960% on VSS at 1.25
-times its shift power of 25.8 mW (group 3, run R8), which leaves 1.040%
-(12.5 mV) at 26.9 mA. This is an estimate at the typical corner with 50%
+Scan shift draws less. The worst group reaches 0.957% on VSS at 1.25
+times its shift power of 25.7 mW (group 3, run R17), which leaves 1.043%
+(12.5 mV) at 26.8 mA. This is an estimate at the typical corner with 50%
 data toggle, so the functional figures above bind.
 
 Clocks
@@ -227,8 +224,8 @@ scan_clk in test mode, before the block's trunk and tree. reg_clk passes a
 mux of its own (``u_test_ctrl/u_reg_clk_mux``). Its root is delayed on
 purpose, so that the register port's flops meet the core's flops when
 scan_clk drives both. The register port's 79 reg_clk pins see 3.130 to
-3.258 ns of insertion delay at the slow corner and 1.332 to 1.392 ns at
-the fast corner (run R8, ``scripts/clock_report.tcl``).
+3.256 ns of insertion delay at the slow corner and 1.332 to 1.392 ns at
+the fast corner (run R17, ``scripts/clock_report.tcl``).
 
 Balance the chip's clock trees against the mean arrival of each clock at
 the block's port registers, measured from the port:
@@ -238,19 +235,19 @@ the block's port registers, measured from the port:
 
    * - clock
      - modes
-     - slow (ns, run R8)
-     - typical (ns, run R8)
-     - fast (ns, run R8)
+     - slow (ns, run R17)
+     - typical (ns, run R17)
+     - fast (ns, run R17)
    * - clk
      - func, bist
-     - 2.438
-     - 1.568
-     - 1.080
+     - 2.432
+     - 1.563
+     - 1.077
    * - reg_clk
      - func, bist
      - 3.062
      - 1.930
-     - 1.306
+     - 1.307
    * - tck
      - every mode
      - 0.491
@@ -258,16 +255,16 @@ the block's port registers, measured from the port:
      - 0.204
    * - scan_clk
      - shift, capture
-     - 4.063
-     - 2.513
-     - 1.647
+     - 4.046
+     - 2.503
+     - 1.640
 
-These are the sign-off means of run R8. Over every clk pin, SRAMs
-included, the insertion delay runs from 2.238 to 2.914 ns with 0.676 ns of
-skew at the slow corner, and from 0.973 to 1.318 ns with 0.345 ns at the
-fast corner (run R8, ``scripts/clock_report.tcl``). The target for clk is
-3.0 ns of insertion and 0.6 ns of skew at the slow corner; the skew misses
-(see below). The script takes late arrivals, with the
+These are the sign-off means of run R17. Over every clk pin, SRAMs
+included, the insertion delay runs from 2.238 to 2.702 ns with 0.464 ns of
+skew at the slow corner, and from 0.983 to 1.213 ns with 0.230 ns at the
+fast corner (run R17, ``scripts/clock_report.tcl``). The target for clk is
+3.0 ns of insertion and 0.6 ns of skew at the slow corner; both are met.
+The script takes late arrivals, with the
 constraints' 5% derate. The Liberty views of each corner carry the built
 figures.
 
@@ -476,7 +473,7 @@ in four shift groups. Group g holds chains 4g to 4g+3 and is clocked on
 scan_clk edge k after scan_en rises when k modulo 4 is g, counting the
 first edge as 0. Every chain therefore moves one bit per four
 edges, and a load of the longest chain of L flops takes 4L edges. In run
-R8 the 9,189 scanned flops formed chains of 572 to 580 flops, the longest
+R17 the 9,189 scanned flops formed chains of 572 to 580 flops, the longest
 in group 3, so a load takes 4 x 580 = 2,320 edges (46.4 us at 50 MHz).
 
 1. Shift test_mode 1 and bist_run 0 into the test data register and
@@ -573,23 +570,18 @@ The kit has no fast SRAM view at -40 C, so the fast corner uses the one at
 Sign-off status
 ---------------
 
-Run R8, one ``make signoff`` from a clean checkout of the flow before its
-later changes, gives SIGNOFF PASS: setup, hold, slew, load and port
-timing in every mode and corner, DRC, LVS, antennas and static drop. The
-later flow keeps clock nets off the SRAM rows, estimates the nets that the
-routed repair changes from their global routes, and sets the SRAM clock
-pads from the extraction of the routed database. Its build R16, whose
-last routed passes ran outside make on a clean build, also gives SIGNOFF PASS
-and passes every check of the project's own: its skew over every clk pin
-is 0.493 ns at the slow corner against the block's 0.6 ns (R8: 0.676 ns),
-and the SRAM clocks stand 0.278 to 0.333 ns ahead of the flop mean, in the
-plan's window of 0.25 to 0.35 ns. Run R15, a clean checkout of the flow
-before the SRAM clock step, gives SIGNOFF FAIL: func and bist hold at the
-fast corner miss by 0.006 ns at two write-data pins of the SRAM
-u_acc_a0_b1, a miss inside the block. The current flow stitches the scan
-chains in a fixed order, which moves the placement, and has no finished
-run from a clean checkout; ``signoff/pending`` has no row.
+Run R17, one ``make signoff`` from a clean checkout of the current flow,
+gives SIGNOFF PASS: setup, hold, slew, load and port timing in every mode
+and corner, DRC, LVS, antennas and static drop, and every check of the
+project's own passes. Its skew over every clk pin is 0.464 ns at the slow
+corner against the block's 0.6 ns, and the SRAM clocks stand 0.258 to
+0.315 ns ahead of the flop mean, in the plan's window of 0.25 to 0.35 ns.
+R17 was stopped twice on its way and went on from the stage that had not
+finished; before its hold step the checkout was fast-forwarded from
+commit da4ab2e to 8cdae28, which carries that step (commits d7350d5 and
+8708bbd), and no earlier stage ran again. ``signoff/pending`` has no row.
 
-The clock figures in this guide are R8's. When balancing the chip's
-clocks, use the port means above; the port registers' own skew is within
-sign-off's limits.
+The clock, drop and chain figures in this guide are R17's, except where
+a figure names another run. When balancing the chip's clocks, use the
+port means above; the port registers' own skew is within sign-off's
+limits.

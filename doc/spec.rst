@@ -899,9 +899,9 @@ early SRAM clock. The paths into the SRAMs (address, data and enables) lose
 the same 0.25 to 0.35 ns, which must be checked once the tree is built.
 The flow sets the pads on the SRAM clocks from the extraction of the
 routed database and routes their nets again (``flow/sram_clock.tcl``). In
-run R16 the SRAM clock pins stood 0.278 to 0.333 ns ahead of the flops'
+run R17 the SRAM clock pins stood 0.258 to 0.315 ns ahead of the flops'
 mean at the slow corner, and the paths into the profile SRAMs, the
-tightest into any SRAM, kept +0.204 ns of setup.
+tightest of the block, kept +0.137 ns of setup (u_prof_b0's A_DIN[1]).
 
 The early SRAM clock leaves the least functional hold at the SRAMs'
 write-data pins: in run R15 sign-off read -0.006 ns at the fast corner at
@@ -912,7 +912,10 @@ at every endpoint in each mode and corner from the extracted database
 under 0.03 ns to 0.06 ns, within the pin's setup, in front of it
 (``flow/hold_eco.tcl``). On R15's routed database (run R18) it put five
 such cells at write-data pins of u_acc_a0_b1, a0_b2 and a0_b3, and the
-least hold in func and bist rose to +0.033 ns at the fast corner.
+least hold in func and bist rose to +0.033 ns at the fast corner. In run
+R17 it put one at u_acc_a0_b0's A_DIN[3] (-0.001 ns at the slow corner),
+and sign-off read func and bist hold at +0.206 ns slow, +0.121 ns typical
+and +0.054 ns fast.
 
 Power grid
 ----------

@@ -232,15 +232,15 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - not counted
      - ``r15_r16_sram_clock.rst``
    * - R17
-     - da4ab2e (clean checkout)
-     - detailed route; routed repair's functional pass not finished when recorded
-     - +0.026 (placed), -0.161 (routed, before the routed repair)
+     - da4ab2e (clean checkout), fast-forwarded to 8cdae28 before the hold step
+     - GDS, views and whole sign-off, SIGNOFF PASS, 30 checks; own checks 12 of 12
+     - +0.137
      - 0.00
-     - not read
+     - +0.054 (fast)
      - 0
-     - not run
-     - not counted
-     - ``r15_r16_sram_clock.rst``
+     - 0 (main deck), LVS clean
+     - 1,120,093 without macros
+     - ``r17_r18_hold_step.rst``, ``r17_handoff.rst``
    * - R18
      - R15's routed repair result, the hold step of d7350d5 outside make, then R15's flow (fe318f1) to GDS and ``signoff run``
      - SIGNOFF PASS, 30 checks; own checks not run

@@ -218,4 +218,5 @@ and global route (no overflow) equal R15's. Its detailed route took 50
 minutes, and the routed repair's functional pass read the routed database
 at func setup -0.161 ns (slow) and hold -0.006 ns (fast) before its
 repairs, against R15's -0.131 and -0.006 ns. It had not finished the
-functional pass when these records were written.
+functional pass when these records were written; its finish and
+sign-off are in ``r17_r18_hold_step.rst``.

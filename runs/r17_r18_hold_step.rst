@@ -91,3 +91,93 @@ moved to u_acc_a0_b0's A_DIN[6], which shares its net (net10632, from
 the wire buffer wire10633) with u_acc_a0_b2's mended pin and lost
 0.002 ns when that net was rerouted to the new cell. R18 keeps R15's SRAM clock offset (0.182 ns, a miss of the own
 check clock_slow): it is a trial of the hold step, not a release.
+
+R17
+---
+
+R17 ran the current flow from an empty build folder in a fresh clone.
+Its placement stage gave the same database as the seed trial of
+``r15_r16_sram_clock.rst`` (sha1 fb681278). The routed repair's passes:
+
+.. code-block:: text
+
+   route_eco: SRAM clock pins 0.263 to 0.306 ns ahead of the flop mean (slow)
+   route_eco: 4 SRAM clock pads added, 91 pad size steps
+   route_eco: func after repair, slow, setup WNS 0.184 ns, hold WNS 0.228 ns
+   route_eco: 1659 nets to reroute
+   route_eco: roots -0.003 ns apart at the slow corner
+   route_eco: capture after repair, fast, setup WNS 1.033 ns, hold WNS 0.054 ns
+   sram_clock: u_acc/u_acc_a1_b2/u_macro 0.166 to 0.186 ns ahead, late: take out clk_sram_pad_11614 (0.112 ns), expected 0.278 to 0.298 ns
+   sram_clock: 1 pads taken out, 0 put in, 1 nets to reroute
+   route_eco: final modes, routed, slow, setup WNS 0.142 ns, hold WNS 0.067 ns
+   route_eco: func after repair, slow, setup WNS 0.186 ns, hold WNS 0.207 ns
+   route_eco: func after repair, fast, setup WNS 1.033 ns, hold WNS 0.054 ns
+   sram_clock: before: flop mean 2.553 ns, SRAM pins 0.257 to 0.314 ns ahead
+   sram_clock: no change
+
+The final pass's hold repair (with the SRAM inputs' extra 0.12 ns) read
+-0.082 ns at u_acc_a0_b1's A_DIN[24] on its estimates, and ended at
++0.034 ns with two hold buffers and one resize. Its repair_design stopped
+on a global-route estimate (RSZ-0074 at net _08441_) and ran again on
+placement estimates, as in R14 to R16. On the extraction of its result
+the hold step read the write data of u_acc_a0_b0 short at the slow corner:
+
+.. code-block:: text
+
+   hold_scan: func slow, 39884 endpoint pins, 22828 timed, least hold -0.001 ns, least setup 0.137 ns
+   hold_scan: func typ, 39884 endpoint pins, 22828 timed, least hold 0.022 ns, least setup 0.813 ns
+   hold_scan: func fast, 39884 endpoint pins, 22828 timed, least hold 0.018 ns, least setup 1.028 ns
+   hold_eco: 1 endpoint pins under 0.030 ns of hold, least -0.001 ns
+   hold_eco: u_acc/u_acc_a0_b0/u_macro/A_DIN[3] slow hold -0.001 setup 7.829 typ hold 0.022 setup 7.965 fast hold 0.018 setup 8.064: sg13g2_dlygate4sd1_1, hold then slow 0.201, typ 0.148, fast 0.101 on estimates
+   hold_eco: 1 delay cells put in, 0 pins left, 2 nets to reroute
+   hold_eco: 1072 s
+
+Without the step, R17 would have missed hold in func and bist at the
+slow corner by 0.001 ns, at a pin that the final pass had estimated at
++0.207 ns or more after its repair (its slow hold WNS), so that pass's
+estimate of the pin was off by at least 0.21 ns. Which of the pass's
+edits or reroutes moved the pin is not traced.
+
+Sign-off: **SIGNOFF PASS, 30 checks passed** (``build/signoff_base.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow / typical / fast
+     - hold, slow / typical / fast
+   * - func
+     - +0.137 / +0.813 / +1.028
+     - +0.206 / +0.121 / +0.054
+   * - bist
+     - +0.137 / +0.755 / +0.993
+     - +0.206 / +0.121 / +0.054
+   * - shift, capture
+     - +0.412 / +0.805 / +1.028
+     - +0.224 / +0.121 / +0.048
+
+The worst setup path runs from u_profile/stage2_user[0] to u_prof_b0's
+A_DIN[1], an SRAM input behind the early SRAM clock. The flow's report on
+the extracted final database (``build/reports/base/flow_timing.txt``)
+equals sign-off's WNS and hold in every mode at the slow and fast corners
+to the picosecond; the flow reports no typical corner.
+
+Other sign-off figures: clock skew 0.370 ns, port skew 0.158 ns (scan_clk
+in shift), clock slew 53.5 ps at the typical corner; no pin over a slew or
+load limit; static drop VDD 0.95% and VSS 1.01% at 99.5 mW; utilization
+56.35% routed; 0 router violations, DRC and LVS clean.
+
+Stage times (8 threads from the clock tree on, 4 for extraction and the
+scans, beside R18's stages and a CI run): synthesis to placement 6
+minutes, clock tree and test-mode repair 11, global route 8, detailed route
+50, the routed repair's functional pass 49, test pass 34, SRAM clock round
+1 16, final pass 44, round 2 under 1, the hold step 21 (18 of them in
+``hold_eco.tcl``, most of that its detailed route), fill to GDS 5,
+reports 3, views 5, sign-off 34, own checks 23; about 5 h 10 min in all.
+The run was stopped once in the functional pass by the end of a working
+period, and make started again at the routed repair, the stage that had
+not finished. It was stopped again, on purpose, in the final stage
+(metal fill and GDS), to take the hold step's commits (d7350d5 and
+8708bbd, with the records of 8cdae28); make then ran the new stage and
+every later one, and no earlier stage, since their inputs' content had
+not changed.

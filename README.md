@@ -11,42 +11,33 @@ the chip's TAP loads.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of run R16 (`flow/gds_picture.py`, see `runs/`). The SRAMs
+The picture is the GDS of run R17 (`flow/gds_picture.py`, see `runs/`). The SRAMs
 stand in four rows of three on the north, south and east edges, the window,
 code unit and filters fill the west strip, and the peak detector sits by
 the east report pins.
 
 ## Status
 
-**Run R8 (commit 39fb233, one `make signoff` from a clean checkout) gives
-SIGNOFF PASS, 30 checks passed** (`runs/r6_r8_closure.rst`). Its one own
-miss was the clock skew (0.676 ns against 0.6 ns).
+**Run R17, one `make signoff` from a clean checkout, gives SIGNOFF PASS,
+30 checks passed, and the project's own checks pass 12 of 12**
+(`runs/r17_r18_hold_step.rst`, excerpts in `runs/r17_handoff.rst`). R17
+started from an empty build folder in a fresh clone of commit da4ab2e. It
+was stopped once in the routed repair and started again there, and once
+more in the final stage (metal fill and GDS), where the clone was
+fast-forwarded to commit 8cdae28, which carries the hold step after the
+routed repair (commits d7350d5 and 8708bbd); make
+then ran the hold step and every later stage, and reran no earlier stage,
+since the content of their inputs had not changed. Every figure of R17
+comes from a database that make built from committed files.
 
-After R8 the clock trunk keeps every clock net off the SRAM rows, the
-routed repair estimates each net that it changes from its global route
-(R14, `runs/r12_r14_route_estimate.rst`), and `flow/sram_clock.tcl` sets
-the SRAM clock pads from the extraction of the routed database (R16,
-`runs/r15_r16_sram_clock.rst`). **R16 gives SIGNOFF PASS, 30 checks
-passed, and 12 of 12 of the project's own checks pass**, with the skew
-at 0.493 ns and the SRAM clocks 0.278 to 0.333 ns ahead of the flop mean.
-R16 is not one run from a clean checkout: it is R14's build (R12's clean
-checkout up to the routed repair's functional pass, the test pass run
-outside make) with the rest of the routed repair of commit a9e4e28 run
-outside make with the Makefile's settings, then `make signoff` in that
-build.
-
-**The last run from a clean checkout, R15 (commit fe318f1, the flow of
-R14), gives SIGNOFF FAIL**: 29 checks pass, and hold at the fast corner
-in func and bist misses by 0.006 ns on two SRAM write-data pins of
-u_acc_a0_b1, whose clock stood 0.218 ns ahead, late by the plan. Its own
-checks pass 11 of 12 (the SRAM clock offset, 0.182 ns).
-
-The current flow also stitches the scan chains in a fixed order (commit
-eb7e29e): before it, two clean checkouts of the same flow gave different
-placed databases (R12 and R15). That change moves the placement, and the
-current flow has no finished run. `signoff/pending` has no row, since no
-run of the current flow has failed a check; R15's misses are of the flow
-before the SRAM clock step.
+The hold step (`flow/hold_scan.tcl`, `flow/hold_eco.tcl`) reads hold at
+every endpoint from the extraction of the routed repair's result in each
+mode and corner and puts a delay cell in front of any pin under 0.03 ns.
+In R17 it mended u_acc_a0_b0's write-data pin A_DIN[3], at -0.001 ns at
+the slow corner on the extraction where the last routed pass had
+estimated at least +0.207 ns; on R15's routed database (R18) it took the
+fast-corner miss that failed R15 (-0.006 ns) to +0.033 ns, and sign-off
+passed there too.
 
 RTL freeze: the RTL was frozen at commit 89f71cf. The accumulator pipeline
 of each antenna and the BIST row stages were added after freeze for R2's
@@ -56,38 +47,38 @@ Figures name the run in `runs/` that gave them.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| cells (buffers and ties aside) | about 33,000 | 37,278 logic cells and 9,212 registers in the flow's synthesis | R8 |
+| cells (buffers and ties aside) | about 33,000 | 37,278 logic cells and 9,212 registers in the flow's synthesis | R17 |
 | FILTER_CHIPS | 32 to 64 | 64 | S1 |
-| throughput | 2,000 partials per 1,000 cycles | 2,000 | R8 (bench workload) |
-| starting utilization | 52% | 52.32% at the floorplan; 53.19% placed, 56.35% routed (sign-off's count) | R16 |
-| die | 1.6:1, at most 4,860,000 um2 | 2,774.88 x 1,751.40 um, 4,859,925 um2 | R8 |
-| setup, every mode, slow corner | 0 ns | func and bist +0.204 ns, shift and capture +0.438 ns | R16 |
-| hold, every mode and corner | 0 ns | func and bist +0.190 ns (slow), +0.093 ns (typical), +0.037 ns (fast); shift and capture +0.222, +0.119, +0.053 ns | R16 |
-| flow's slack against sign-off's | within 25 ps | equal in every mode at the slow and fast corners | R16 |
-| shift hold per group, Q to SI | 0.03 ns margin | slow 0.222 / 0.274 / 0.271 / 0.324, fast 0.062 / 0.077 / 0.054 / 0.092 ns | R16 |
-| clock insertion, slow | 3.0 ns | 2.221 to 2.714 ns (fast 0.983 to 1.215) | R16 |
-| clock skew, every clk pin | 0.6 ns | 0.493 ns slow, 0.232 ns fast; the flops alone spread 0.400 ns slow, against the plan's 0.25 ns (R8: 0.676 ns, a miss) | R16 |
-| SRAM clock ahead of the flop mean, slow | 0.25 to 0.35 ns (plan) | 0.278 to 0.333 ns (R14: 0.183 to 0.311 ns, a miss) | R16 |
-| slew, load, fanout | Liberty's limits | 0 pins over; clock pin slew 53.4 ps at the typical corner (limit 150) | R16 |
-| antenna ratio | kit's rules | clean | R16 |
-| static IR per rail, workload | 1.6% | VDD 0.95%, VSS 1.01% (workload power 99.5 mW, typical corner) | R16 |
-| shift IR per group at 1.25 x, 50% toggle | 2% | VDD / VSS 0.55 / 0.59, 0.51 / 0.54, 0.62 / 0.67, 0.94 / 0.96% | R16 (estimate: typical corner) |
-| hold buffers | under 8% of cell area | 1.65% | R16 |
-| scan chains | 16, within 5% | 572 to 580 flops, groups of 2,288 / 2,293 / 2,290 / 2,318 | R16 |
-| DRC, LVS | clean | clean (main deck), LVS clean | R16 |
-| BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | R16 |
-| bench, coverage, mutants | 12 runs, 90%, survivors explained | 12 pass; 99.17% lines, 98.44% branches; 26/30 and 18/20, six survivors explained in `doc/spec.rst` | R8 |
+| throughput | 2,000 partials per 1,000 cycles | 2,000 | R17 (bench workload) |
+| starting utilization | 52% | 52.32% at the floorplan; 53.19% placed, 56.35% routed (sign-off's count) | R17 |
+| die | 1.6:1, at most 4,860,000 um2 | 2,774.88 x 1,751.40 um, 4,859,925 um2 | R17 |
+| setup, every mode, slow corner | 0 ns | func and bist +0.137 ns, shift and capture +0.412 ns | R17 |
+| hold, every mode and corner | 0 ns | func and bist +0.206 ns (slow), +0.121 ns (typical), +0.054 ns (fast); shift and capture +0.224, +0.121, +0.048 ns | R17 |
+| flow's slack against sign-off's | within 25 ps | equal in every mode at the slow and fast corners | R17 |
+| shift hold per group, Q to SI | 0.03 ns margin | slow 0.224 / 0.275 / 0.272 / 0.323, fast 0.056 / 0.074 / 0.056 / 0.031 ns | R17 |
+| clock insertion, slow | 3.0 ns | 2.238 to 2.702 ns (fast 0.983 to 1.213) | R17 |
+| clock skew, every clk pin | 0.6 ns | 0.464 ns slow, 0.230 ns fast (sign-off's clock_skew 0.370 ns); the flops alone spread 0.389 ns slow, against the plan's 0.25 ns (R8: 0.676 ns, a miss) | R17 |
+| SRAM clock ahead of the flop mean, slow | 0.25 to 0.35 ns (plan) | 0.258 to 0.315 ns (R15: 0.182 ns at the least, a miss) | R17 |
+| slew, load, fanout | Liberty's limits | 0 pins over; clock pin slew 53.5 ps at the typical corner (limit 150) | R17 |
+| antenna ratio | kit's rules | clean | R17 |
+| static IR per rail, workload | 1.6% | VDD 0.95%, VSS 1.01% (workload power 99.5 mW, typical corner) | R17 |
+| shift IR per group at 1.25 x, 50% toggle | 2% | VDD / VSS 0.55 / 0.59, 0.51 / 0.54, 0.62 / 0.67, 0.94 / 0.96% | R17 (estimate: typical corner) |
+| hold buffers | under 8% of cell area | 1.66% (1,076 cells, the hold step's one among them) | R17 |
+| scan chains | 16, within 5% | 572 to 580 flops, groups of 2,288 / 2,293 / 2,290 / 2,318 | R17 |
+| DRC, LVS | clean | clean (main deck), LVS clean | R17 |
+| BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | R17 |
+| bench, coverage, mutants | 12 runs, 90%, survivors explained | 12 pass; 99.17% lines, 98.44% branches; 26/30 and 18/20, six survivors explained in `doc/spec.rst` | R17 |
 
 Each group's shift hold and shift IR:
 
 | group | shift hold slow (ns) | shift hold fast (ns) | shift power at 1.25 x (mW) | shift IR VDD | shift IR VSS |
 | --- | --- | --- | --- | --- | --- |
-| 0 | 0.222 | 0.062 | 29.3 | 0.55% | 0.59% |
-| 1 | 0.274 | 0.077 | 26.6 | 0.51% | 0.54% |
-| 2 | 0.271 | 0.054 | 29.5 | 0.62% | 0.67% |
-| 3 | 0.324 | 0.092 | 32.1 | 0.94% | 0.96% |
+| 0 | 0.224 | 0.056 | 29.3 | 0.55% | 0.59% |
+| 1 | 0.275 | 0.074 | 26.6 | 0.51% | 0.54% |
+| 2 | 0.272 | 0.056 | 29.5 | 0.62% | 0.67% |
+| 3 | 0.323 | 0.031 | 32.2 | 0.94% | 0.96% |
 
-Shift hold and shift IR come from run R16. Shift IR figures are estimates at the typical corner.
+Shift hold and shift IR come from run R17. Shift IR figures are estimates at the typical corner.
 
 ### Release notes
 
@@ -102,35 +93,44 @@ clock nets off the SRAM rows, and the routed repair takes the estimate of
 each net it changes from the net's global route, which took the skew from
 0.676 to 0.471 ns with func setup at +0.198 ns (R14). The SRAM clock pads
 are then set from the extracted routed database, which brought the SRAM
-clocks into the plan's window (R16), and the scan stitching now repeats
-from run to run.
+clocks into the plan's window (R16), the scan stitching repeats from run
+to run, and a hold step on the extracted routed database mends the
+endpoints whose routed hold falls short of the routed repair's estimates
+(R17, R18).
 
 ### What is open
 
-- The current flow (commit eb7e29e and later) has no run past global
-  placement. R16, which passes every check, ran the new SRAM clock step by
-  hand on R14's build, and the fixed stitching order since then moves the
-  placement. One `make signoff` from a clean checkout is the next run.
-- R15, one `make signoff` from a clean checkout of fe318f1 (the flow of
-  R14), failed func and bist hold at the fast corner by 0.006 ns at
-  u_acc_a0_b1's write data, where the final pass had estimated +0.056 ns.
-  The estimate error on that path (0.06 ns fast, 0.18 ns slow) is not
-  traced; the SRAM clock step makes that SRAM's clock earlier, which adds
-  hold there (R16: +0.037 ns on the same path). R15 also gave a different
-  placed database from R12's for the same flow; the cause was the
-  stitching order (`runs/r15_r16_sram_clock.rst`).
+- R17 is not one uninterrupted `make signoff` of one commit: it was
+  stopped twice and fast-forwarded from da4ab2e to 8cdae28 before the hold
+  step (see Status). No run has yet gone from an empty build to sign-off
+  in one invocation of the current flow.
+- The routed repair's last pass still misjudges the hold of the SRAM
+  write-data pins on its estimates: by 0.21 ns or more at the slow corner
+  at u_acc_a0_b0's A_DIN[3] in R17, and by 0.06 ns at the fast corner at
+  u_acc_a0_b1's A_DIN[3] in R15. The hold step mends these on the
+  extraction; which edit of the pass moves them is not traced.
+- Shift hold of group 3 at the fast corner is 0.031 ns (R17, at
+  u_acc_a1_b0/rd_data[0]), just over the 0.03 ns margin. The hold step
+  judges shift on sign-off's timing, where that path reads 0.048 ns, so
+  it does not act on the group margin.
 - The routed repair's functional pass still steps the SRAM clock pads on
   its estimates, which were up to 0.09 ns off the extraction (R14);
-  `flow/sram_clock.tcl` then mends them on the extraction. In R16 the
-  mend took out five pads and cost the profile SRAMs' input paths about
-  0.1 ns of setup, which the last pass repaired (+0.204 ns).
+  `flow/sram_clock.tcl` then mends them on the extraction (R17: one pad
+  taken out).
 - The routed repair runs `repair_design` again on placement estimates
-  where a global-route estimate stops it (RSZ-0074). In R14 and R16 this
+  where a global-route estimate stops it (RSZ-0074). In R14 to R17 this
   happened in the test and final passes.
-- Each SRAM clock round reroutes a handful of nets but costs a detailed
-  route over the whole block (18.5 minutes in R16).
-- The flops spread 0.400 ns at the slow corner (R16), against the plan's
+- Each SRAM clock round and the hold step reroute a handful of nets but
+  cost a detailed route over the whole block (16 and 18 minutes in R17).
+- `flow/route_eco.tcl` and `flow/sram_clock.tcl` keep their own copies of
+  the reroute and antenna loop that `flow/reroute.tcl` now holds for the
+  hold step; moving them onto it reruns the routed repair, which no run
+  has done yet.
+- The flops spread 0.389 ns at the slow corner (R17), against the plan's
   0.25 ns. No check judges this budget; the skew check carries it.
+- `runs/signoff.csv` holds the figures of an earlier run; R17's figures
+  lie within its 2% (the record check passes), and it was not written
+  again.
 - The kit's extra DRC rule sets are left out, as at every run above 10,000
   cells.
 
@@ -188,9 +188,11 @@ signoff/butare_ps.toml` with every check in every mode and corner, and then
 `scripts/own_checks.sh`: scan chains, placed utilization, hold-buffer area,
 clock insertion and skew at each corner, shift hold per group at each
 corner, shift IR per group, and the BIST, four-state reset, test-mode and
-scan shift netlist simulations. Run R8 took 2 h 15 min on 8 threads from
-a clean checkout, most of it in detailed routing and the routed repair
-(`runs/r6_r8_closure.rst`). `python3 scripts/excerpts.py base NAME OUT.rst`
+scan shift netlist simulations. Run R17's stages took about 5 h 10 min
+in all on 8 threads, beside other runs, most of it in detailed routing
+(50 minutes), the routed repair's three passes and SRAM clock rounds
+(2 h 25 min) and the hold step (21 minutes), then sign-off (34) and the
+own checks (23) (`runs/r17_r18_hold_step.rst`). `python3 scripts/excerpts.py base NAME OUT.rst`
 then writes the hand-off excerpts of the run into `runs/`.
 
 Single stages: `make synth`, `floorplan`, `global-place`, `place`, `cts`,
