@@ -1267,7 +1267,7 @@ netlists by the ``gatesim`` check of ``signoff``.
 Open points
 -----------
 
-The port monitors of ``tb/port_monitors.sv`` are not part of the
-``signoff`` bench and no project script runs them yet, so a change that
-breaks the accumulator's read-after-write order is seen only through
-wrong lists in the bench runs.
+The port monitors of ``tb/port_monitors.sv`` run on the RTL only, in CI
+through ``scripts/port_monitors.sh``. They are not part of the ``signoff``
+bench and its netlist runs, so on a netlist a change that breaks the
+accumulator's read-after-write order is seen only through wrong lists.
