@@ -1264,6 +1264,74 @@ unknown flops are checked on the final netlist by ``scripts/netlist_sim.py``
 (benches in ``tests/netlist/``), and every testbench run is repeated on the
 netlists by the ``gatesim`` check of ``signoff``.
 
+ECOs
+----
+
+Once a release is signed off, a change to its function is made as an ECO
+on the released layout. The base's RTL, flow scripts, constraints and
+settings stay as they are, so ``make`` still rebuilds the released
+database. The ECO's RTL, model, document and test changes are one patch in
+``eco/``, which ``make eco1-tree`` applies to a copy of the checkout in
+``build/eco1/tree``. The copy's RTL is synthesised by the base's synthesis
+stage as the ECO's reference netlist (``make eco1-ref``), and
+``flow/eco1.tcl`` edits the base's final database (``make eco1``). The
+ECO has its own sign-off configuration, ``signoff/butare_ps_eco1.toml``,
+which includes the same locked limits and the base's shared settings
+(``signoff/butare_ps.common.toml``), is run in the copy, and holds the
+edit to its goals with a ``[frozen]`` table that starts from the base's
+final database.
+
+ECO 1
+~~~~~
+
+ECO 1 is revision 0x4250_0101. A list that completes in a cycle where a
+word is taken at the report port gets credit for that word
+(``interface.rst``, Finger reports), and the ID register reads
+0x4250_0101. In the RTL, room becomes
+
+    room' = fifo_count + list_count < 16 + (rpt_valid & rpt_ready)
+
+which is room OR (rpt_valid & rpt_ready & fifo_count + list_count = 16).
+Synthesis computes room as the AND of two comparator nets, read by two
+gates: one gives ~room to the list_drop net (rpt_drop and the list
+clear), the other ~(list_done & room) to push_active. ``flow/eco1.tcl``
+finds these gates and nets from the registers, the rpt_ready port and the
+u_peak/list_drop net, and checks every net it reuses or makes by its
+Liberty functions over all input patterns of its register support (16,384
+patterns for the list logic, 32,768 for the read data bit). It stops if a
+function is not the expected one, so a netlist of another build fails
+instead of being patched wrongly.
+
+The patch needs these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - fifo_count + list_count = 16, where room is false, from four
+       comparator nets
+     - 4 added (o21ai, nand2b, a22oi, nand3b)
+   * - the same AND rpt_valid AND rpt_ready
+     - 1 added (nand3b)
+   * - ~room' = ~room AND NOT the above, into the list_drop gate
+     - 1 added (and2)
+   * - ~(list_done & room') for push_active, in place of the
+       three-input NAND of the comparator nets and list_done
+     - 1 added (nand2b) in the removed cell's site, 1 removed
+   * - read data bit 0 OR (access_addr = 0), ahead of u_reg_port's
+       rdata_hold[0], from the existing access_addr != 0 net
+     - 1 added (nand2b)
+
+So the goals of ``signoff/butare_ps_eco1.toml`` are 8 cells added, 1
+removed, none resized and none moved. The new cells go in free sites next
+to the gates they drive, with every other cell locked, and only the fill
+cells on those sites are removed and refilled. The nets whose pins change
+are the 23 that the ECO's log lists. The detailed router also rewires some
+neighbouring nets where it takes pin access beside the new cells, which
+no setting of the router prevents, so the bound on nets rerouted allows for
+them (see ``runs/`` for the count of each run).
+
 Open points
 -----------
 

@@ -3,7 +3,9 @@
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
+root=$PWD
 mkdir -p build/ci
+rm -f build/ci/*.status
 passed=0
 failed=0
 failures=()
@@ -25,6 +27,26 @@ step() {
   fi
 }
 
+# wait for a background sign-off run and judge it
+# Require a passed coverage line too, so a run that leaves coverage out fails.
+collect() {
+  local name=$1
+  local job=$2
+  local log=build/ci/$name.log
+  echo "== signoff $3"
+  wait "$job"
+  local status
+  status=$(cat "build/ci/$name.status" 2>/dev/null || echo 1)
+  grep -E '^(PASS|N/A|FAIL|OPEN|ERROR|SIGNOFF)' "$log" | sed 's/^/   /'
+  if [ "$status" = 0 ] && grep -q '^SIGNOFF PARTIAL' "$log" && ! grep -q '^FAIL' "$log" \
+      && grep -Eq '^PASS +coverage ' "$log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -40 "$log" | sed 's/^/   | /'
+  fi
+}
 
 # start the bench checks beside the flow, which runs longest
 (
@@ -34,27 +56,28 @@ step() {
 ) &
 function_job=$!
 
+# apply ECO 1 to a copy of the checkout and start its bench checks in the
+# copy, where design.json, the bench and its cases are the patched ones
+step eco1_tree make eco1-tree
+(
+  cd build/eco1/tree && signoff run signoff/butare_ps_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out "$root/build/ci/signoff_eco1_function"
+  echo $? > "$root/build/ci/signoff_eco1_function.status"
+) > build/ci/signoff_eco1_function.log 2>&1 &
+eco1_function_job=$!
+
 step model_tests python3 -m pytest -q model/test_model.py
 step port_monitors scripts/port_monitors.sh
+step eco1_model_tests python3 -m pytest -q -p no:cacheprovider build/eco1/tree/model/test_model.py
+step eco1_port_monitors build/eco1/tree/scripts/port_monitors.sh
 step flow_to_global_place make ci-flow
 step detailed_place make place
 step signoff_early make early
 step floorplan_check make check-floorplan
 
 # collect the bench checks
-echo "== signoff lock, design, bench, coverage, mutants"
-wait $function_job
-status=$(cat build/ci/signoff_function.status 2>/dev/null || echo 1)
-grep -E '^(PASS|FAIL|OPEN|ERROR|SIGNOFF)' build/ci/signoff_function.log | sed 's/^/   /'
-# Require a passed coverage line too, so a run that leaves coverage out fails.
-if [ "$status" = 0 ] && grep -q '^SIGNOFF PARTIAL' build/ci/signoff_function.log && ! grep -q '^FAIL' build/ci/signoff_function.log \
-    && grep -Eq '^PASS +coverage ' build/ci/signoff_function.log; then
-  passed=$((passed + 1))
-else
-  failed=$((failed + 1))
-  failures+=("signoff_function")
-  tail -40 build/ci/signoff_function.log | sed 's/^/   | /'
-fi
+collect signoff_function $function_job "lock, design, bench, coverage, mutants"
+collect signoff_eco1_function $eco1_function_job "ECO 1 lock, design, bench, coverage, mutants"
 
 # summarize
 if [ $failed -gt 0 ]; then

@@ -169,8 +169,11 @@ which runs the model tests, the testbench with its port monitors
 --only lock,design,bench,coverage,mutants`, the flow through global and detailed
 placement with its constraint, macro and supply checks, `signoff run
 --early` on the placed database, and the floorplan and scan chain checks.
-It ends with a line `N passed, N failed`. `.ci/run` installs the Python
-packages and calls it.
+It also applies ECO 1 (`eco/eco1.patch`) to a copy of the checkout in
+`build/eco1/tree` and runs the copy's model tests, its testbench with the
+port monitors, and `signoff run signoff/butare_ps_eco1.toml --only
+lock,design,bench,coverage,mutants` in the copy. It ends with a line
+`N passed, N failed`. `.ci/run` installs the Python packages and calls it.
 
 The whole sign-off is
 
@@ -195,7 +198,17 @@ in all on 8 threads, beside other runs, most of it in detailed routing
 own checks (23) (`runs/r17_r18_hold_step.rst`). `python3 scripts/excerpts.py base NAME OUT.rst`
 then writes the hand-off excerpts of the run into `runs/`.
 
+For the base, `make signoff` then signs off ECO 1 (`make eco1-signoff`).
+This synthesises the patched RTL as the ECO's reference netlist, runs
+`flow/eco1.tcl` on the base's final database, writes the final database,
+GDS, timing reports and views of the variant `eco1` as above, and runs
+`signoff run signoff/butare_ps_eco1.toml` in the patched copy and
+`VARIANT=eco1 scripts/own_checks.sh`. Every part runs even when one before
+it fails, and the command fails if any part failed.
+
 Single stages: `make synth`, `floorplan`, `global-place`, `place`, `cts`,
-`global-route`, `route`, `eco`, `hold`, `final`, `reports`, `views`. Every stage reruns when
-the content of its inputs changes. Results go to `build/`, which is best
-made a link to a folder outside the checkout.
+`global-route`, `route`, `eco`, `hold`, `final`, `reports`, `views`, and for
+ECO 1 `eco1-tree`, `eco1-ref`, `eco1`, `eco1-views`. Every stage reruns when
+the content of its inputs changes. `make eco1-patch ECO1_SOURCE=DIR` writes
+`eco/eco1.patch` from the uncommitted changes of the checkout DIR. Results
+go to `build/`, which is best made a link to a folder outside the checkout.
