@@ -17,8 +17,13 @@ view.load_layer_props(lyp)
 view.max_hier()
 view.zoom_fit()
 
-# draw at about 3.5 um a pixel, so the picture stays small
+# draw the whole die at about 3.5 um a pixel, or a region given in um as
+# BOX="x1 y1 x2 y2"
 box = view.active_cellview().cell.dbbox()
+if os.environ.get("BOX"):
+    x1, y1, x2, y2 = (float(value) for value in os.environ["BOX"].split())
+    box = db.DBox(x1, y1, x2, y2)
+    view.zoom_box(box)
 width = 800
 height = round(width * box.height() / box.width())
 view.save_image(out, width, height)

@@ -4,6 +4,7 @@
 # The OpenROAD GUI cannot write images on this machine, so the picture is
 # drawn here from the database.
 
+import os
 import struct
 import sys
 import zlib
@@ -25,7 +26,9 @@ UNITS = {
 OTHER = (120, 120, 120)
 MACRO = (200, 200, 200)
 OUTLINE = (0, 0, 0)
+MARKED = (0, 0, 0)
 PIXEL_UM = 2.4
+REGION_PIXEL_UM = 0.1
 
 
 def write_png(path, width, height, pixels):
@@ -49,7 +52,16 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    scale = PIXEL_UM * dbu
+    pixel_um = PIXEL_UM
+
+    # a region in um (BOX="x1 y1 x2 y2") at a finer scale, with the cells
+    # whose names start with MARK drawn in black and outlined
+    mark = os.environ.get("MARK")
+    if os.environ.get("BOX"):
+        x1, y1, x2, y2 = (round(float(value) * dbu) for value in os.environ["BOX"].split())
+        die = odb.Rect(x1, y1, x2, y2)
+        pixel_um = REGION_PIXEL_UM
+    scale = pixel_um * dbu
     width, height = int(die.dx() / scale) + 1, int(die.dy() / scale) + 1
     pixels = bytearray([255]) * (width * height * 3)
 
@@ -67,12 +79,19 @@ def main():
             fill(inst.getBBox(), MACRO, outline=True)
     counts = {}
     for inst in block.getInsts():
-        if inst.getMaster().isBlock() or not inst.isPlaced():
+        if inst.getMaster().isBlock() or not inst.isPlaced() or inst.getMaster().getType() == "CORE_SPACER":
             continue
         unit = inst.getName().replace("\\", "").split("/")[0]
         colour = UNITS.get(unit, OTHER)
         counts[unit if unit in UNITS else "other"] = counts.get(unit if unit in UNITS else "other", 0) + 1
         fill(inst.getBBox(), colour)
+    marked = []
+    for inst in block.getInsts():
+        if mark and inst.getName().startswith(mark):
+            fill(inst.getBBox(), MARKED, outline=True)
+            marked.append(inst.getName())
+    if mark and not marked:
+        sys.exit(f"picture: no cell named {mark}*")
     core = block.getCoreArea()
     for box in (odb.Rect(core.xMin(), core.yMin(), core.xMax(), core.yMin() + int(scale)),
                 odb.Rect(core.xMin(), core.yMax() - int(scale), core.xMax(), core.yMax()),
@@ -82,7 +101,9 @@ def main():
 
     write_png(sys.argv[2], width, height, pixels)
     legend = ", ".join(f"{unit} {count}" for unit, count in sorted(counts.items()))
-    print(f"picture: {width} x {height} pixels, {PIXEL_UM} um each; cells by unit: {legend}")
+    print(f"picture: {width} x {height} pixels, {pixel_um} um each; cells by unit: {legend}")
+    if marked:
+        print(f"picture: {len(marked)} cells in black: {', '.join(sorted(marked))}")
     print("picture: colours " + ", ".join(f"{unit} rgb{colour}" for unit, colour in UNITS.items()))
 
 
