@@ -3,16 +3,33 @@ butare_ps,bench_cycles,55482
 butare_ps,bench_load_end_ns,461207
 butare_ps,bench_load_start_ns,73187
 butare_ps,bench_partials_per_kcycle,2000
-butare_ps,cell_area_um2,1.11734e+06
+butare_ps,cell_area_um2,1.12009e+06
 butare_ps,core_area_um2,4.69236e+06
 butare_ps,die_area_um2,4.85992e+06
 butare_ps,excepted_endpoints,3368
 butare_ps,exceptions,15
-butare_ps,hold_slack_ns,0.048249
+butare_ps,hold_slack_ns,0.047912
 butare_ps,max_delays_ns,8.68
 butare_ps,period_ns,8.68
-butare_ps,power_mw,99.4503
-butare_ps,setup_slack_ns,0.109989
+butare_ps,power_mw,99.5017
+butare_ps,setup_slack_ns,0.137113
 butare_ps,synth_cells,46394
-butare_ps,timed_endpoints,89816
-butare_ps,wire_length_um,3.34832e+06
+butare_ps,timed_endpoints,89819
+butare_ps,wire_length_um,3.34336e+06
+butare_ps_eco1,bench_cycles,55482
+butare_ps_eco1,bench_load_end_ns,461207
+butare_ps_eco1,bench_load_start_ns,73187
+butare_ps_eco1,bench_partials_per_kcycle,2000
+butare_ps_eco1,cell_area_um2,1.12017e+06
+butare_ps_eco1,core_area_um2,4.69236e+06
+butare_ps_eco1,die_area_um2,4.85992e+06
+butare_ps_eco1,excepted_endpoints,3368
+butare_ps_eco1,exceptions,15
+butare_ps_eco1,hold_slack_ns,0.047721
+butare_ps_eco1,max_delays_ns,8.68
+butare_ps_eco1,period_ns,8.68
+butare_ps_eco1,power_mw,99.5017
+butare_ps_eco1,setup_slack_ns,0.137136
+butare_ps_eco1,synth_cells,46385
+butare_ps_eco1,timed_endpoints,89819
+butare_ps_eco1,wire_length_um,3.34383e+06
