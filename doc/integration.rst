@@ -9,9 +9,10 @@ and registers are specified in ``interface.rst`` and the structure in
 ``spec.rst``. This guide adds what the chip needs around them.
 
 Figures measured on a build name the run in ``runs/`` that gave them.
-Those marked (run R17) come from the last run from a clean checkout, of
-the current flow (``runs/r17_r18_hold_step.rst``), those marked (run R4)
-from the run that built release 1.0 (``runs/r4_release.rst``).
+Those marked (run R17) come from run R17 (``runs/r17_r18_hold_step.rst``),
+whose databases the release 1.1 run R19 rebuilt byte for byte
+(``runs/r19_release.rst``), so they hold for release 1.1. Those marked
+(run R4) come from the run that built release 1.0 (``runs/r4_release.rst``).
 
 Outline
 -------

@@ -251,3 +251,23 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - 0 (main deck), LVS clean
      - 1,120,706 without macros
      - ``r17_r18_hold_step.rst``
+   * - R19
+     - 4392972 (clean checkout, release 1.1), one uninterrupted ``make signoff``
+     - GDS, views and whole sign-off, SIGNOFF PASS, 30 checks, and the same with ``--release``; own checks 12 of 12
+     - +0.137
+     - 0.00
+     - +0.054 (fast)
+     - 0
+     - 0 (main deck), LVS clean
+     - 1,120,093 without macros
+     - ``r19_release.rst``, ``r19_handoff.rst``
+   * - E1
+     - ECO 1 (``flow/eco1.tcl`` outside make, 4 threads) on R17's final database, sign-off of c6f8c98 in the patched copy
+     - ECO's GDS and whole sign-off of ``butare_ps_eco1``, SIGNOFF PASS, 29 checks (after one run whose record check had no row); own checks 12 of 12
+     - +0.137
+     - 0.00
+     - +0.054 (fast)
+     - not run (incremental)
+     - 0 (main deck), LVS clean
+     - 1,120,165 without macros
+     - ``e1_eco1.rst``
