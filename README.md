@@ -146,7 +146,7 @@ script on its final database (E1). It becomes release 1.2 once one
   where a global-route estimate stops it (RSZ-0074), in the test and final
   passes.
 - Each SRAM clock round, the hold step and each ECO reroute a handful of
-  nets but cost a detailed route over the whole block (14, 15 and 24
+  nets but cost a detailed route over the whole block (13, 15 and 24
   minutes in R19 and E1).
 - `flow/route_eco.tcl` and `flow/sram_clock.tcl` keep their own copies of
   the reroute and antenna loop that `flow/reroute.tcl` holds for the hold
