@@ -198,8 +198,10 @@ word, so HALF_CHIP reads 1 after the first unmarked word.
 Timing. Words must come no faster than one every 15 cycles on average,
 because a sample period takes exactly 15 cycles. One word can wait in a
 holding register, so a word that comes up to 14 cycles late is absorbed
-without loss. A word that arrives while another is
-still held is dropped, and the drop counter SMP_DROPS counts it.
+without loss. A word that arrives while another is still held is dropped,
+and the drop counter SMP_DROPS counts it. The holding register is free
+again in the cycle that takes its word, so a word that arrives in that
+cycle is held.
 
 Frame check. A marked word is expected exactly when the count wraps. If an
 aligned count meets a marked word anywhere else, or wraps without a marked
@@ -249,9 +251,10 @@ in any order; lists of one user come in dwell order.
 A list is dropped whole, summary word included, if the report FIFO
 (16 words, behind the output register) cannot take all of it when it is
 complete. The decision is taken on the FIFO's fill in the cycle the list
-completes, without credit for a word taken in that cycle. A list that was
-complete before its user was disabled is still sent. RPT_DROPS counts
-dropped lists. The search never waits for the finger manager.
+completes, without credit for a word taken in that cycle. The list of a
+dwell that ended before its user was disabled is still sent, even if its
+scan had not finished. RPT_DROPS counts dropped lists. The search never
+waits for the finger manager.
 
 Path detection
 --------------
@@ -278,12 +281,14 @@ The profile adds the energies of the symbols of the dwell and saturates at
 
 A partial correlation at delay d of user u correlates the 64 chips of one
 code segment with the samples that arrive d half-chips after the user's
-timing offset. With s(h) the complex sample of half-chip h and C(i) the
-user's complex code chip i, the partial of segment k is the sum over
-c = 0 to 63 of s(h0 + 2c) x conj(C(64k + c)), where h0 = offset + 128k + d
-(modulo 76,800). C(i) is the uplink long scrambling code of 3GPP TS 25.213,
-section 4.3.2.2, for the user's code number: C(i) = c1(i) x (1 + j x
-(-1)\ :sup:`i` x c2(2 floor(i/2))). A frame holds 600 segments and
+timing offset. With C(i) the user's complex code chip i, the partial of
+segment k is the sum over c = 0 to 63 of s(h0 + 2c) x conj(C(64k + c)),
+where h0 = offset + 128k + d (modulo 76,800). s(h0 + 2c) is the antenna's
+complex sample in the word accepted 126 - 2c words before the newest word
+of the slot's sample period, and 0 for a word from before rst_n. C(i) is
+the uplink long scrambling code of 3GPP TS 25.213, section 4.3.2.2, for
+the user's code number: C(i) = c1(i) x (1 + j x (-1)\ :sup:`i` x
+c2(2 floor(i/2))). A frame holds 600 segments and
 150 symbols of four segments each. A user's search therefore covers the
 delays offset + 0 to offset + 127 half-chips.
 
@@ -305,8 +310,9 @@ the next acknowledge.
    * - reg_req rises
      - reg_ack is 0
    * - reg_ack rises
-     - within 10 reg_clk cycles of the edge that samples reg_req at 1, when
-       neither reset is asserted
+     - within 10 reg_clk cycles of the edge that samples reg_req at 1, or of
+       the third rising edge of reg_clk after the later reset rises if that
+       is later
    * - reg_req falls
      - any time after reg_ack rises
    * - reg_ack falls
@@ -352,17 +358,17 @@ twice has the same effect as writing it once.
      - 3:0: right shift of the symbol energy
    * - 0x0014
      - SMP_DROPS
-     - R, W clears
+     - R, any write clears
      - 0
      - 15:0: dropped sample words, saturating
    * - 0x0018
      - RPT_DROPS
-     - R, W clears
+     - R, any write clears
      - 0
      - 15:0: dropped report lists, saturating
    * - 0x001C
      - FRAME_ERRORS
-     - R, W clears
+     - R, any write clears
      - 0
      - 15:0: frame check errors, saturating
    * - 0x0020
@@ -374,7 +380,8 @@ twice has the same effect as writing it once.
      - BIST
      - R
      - 0
-     - 11:0: fail bit of each SRAM; 16: done; 17: running
+     - 11:0: fail bit of each SRAM; 16: done; 17: running, from the start of
+       a run until done rises
    * - 0x0028
      - HALF_CHIP
      - R
@@ -397,9 +404,10 @@ twice has the same effect as writing it once.
      - 16:0: timing offset in half-chips, 0 to 76,799
 
 u is the user, 0 to 14. A write of USER_OFFSET whose bits 16:0 are 76,800 or
-more is ignored. PARTIALS trails the slots by the pipeline, a few sample
-periods at most. BIST fail bits 0 to 3 are the antenna 0 accumulator banks 0 to 3,
-bits 4 to 7 those of antenna 1, and bits 8 to 11 the profile banks 0 to 3.
+more is ignored. PARTIALS counts the two partials of a slot 10 clk cycles
+after the slot is issued. BIST fail bits 0 to 3 are the antenna 0
+accumulator banks 0 to 3, bits 4 to 7 those of antenna 1, and bits 8 to 11
+the profile banks 0 to 3.
 
 Starting and stopping a user
 ----------------------------
@@ -414,8 +422,11 @@ first dwell starts there.
 A user whose enable is cleared (or whose CTRL bit 0 is cleared) stops in its
 next slot, which comes within one sample period while samples flow: its
 active bit falls, its dwell is abandoned and no list is sent for it. While
-the front end pauses, the active bit stays 1 until that slot. A user is
-disabled once USER_CTRL reads enable 0 and active 0.
+the front end pauses, the active bit stays 1 until that slot. A user stops
+only in a slot that sees CTRL bit 0 or its enable at 0. Unlike the user
+enable, CTRL bit 0 takes a write of 1 at once, so keep it at 0 until every
+active bit reads 0. A user is disabled once USER_CTRL reads enable 0 and
+active 0.
 
 USER_CODE and USER_OFFSET can be written only while the user is disabled. A
 write to them while the user's enable or active bit is 1 is ignored. Writing
@@ -471,10 +482,10 @@ released in any order.
        written again.
    * - reg_rst_n
      - 60 ns
-     - the reg_clk half of the register port handshake: reg_ack falls to 0
-       and the request to the core is withdrawn. The held address, write
-       flag and data are not cleared, so an access that the core has already
-       started completes with stable values.
+     - the reg_clk half of the register port handshake: reg_ack and
+       reg_rdata fall to 0 and the request to the core is withdrawn. The
+       held address, write flag and data are not cleared, so an access that
+       the core has already started completes with stable values.
    * - tdr_trst_n
      - 40 ns
      - the test data register: test_mode and bist_run fall to 0. A BIST
@@ -506,7 +517,10 @@ What each reset does at the ports:
   the rising edge of bist_run and has no abort. A run in progress runs to
   its end and keeps the SRAMs until done rises, so wait for done before you
   use the SRAMs functionally. Capture, shift and update are taken from the
-  third rising edge of tdr_tck after tdr_trst_n rises.
+  third rising edge of tdr_tck after tdr_trst_n rises. A capture at the
+  third or fourth edge shows done at 0 even when BIST is done, because the
+  two tdr_tck flops that carry done are cleared with the register and fill
+  again after the release.
 
 Requests that meet
 ------------------
@@ -542,7 +556,8 @@ Requests that meet
      - the write wins; the event is lost
    * - BIST started while the search runs
      - BIST owns the SRAMs until it is done, and the search results of that
-       time are wrong; start BIST with CTRL bit 0 at 0
+       time are wrong. The lists of dwells that start after done rises are
+       right. Start BIST with CTRL bit 0 at 0.
 
 Test data register
 ------------------
@@ -611,10 +626,12 @@ Modes
 
 In test mode scan_clk clocks every scanned register, rst_n and reg_rst_n
 reach the registers directly, and no SRAM is enabled. Sixteen chains run
-from scan_in(n) to scan_out(n). They form four shift groups: group g holds
-chains 4g to 4g+3. While scan_en is 1, scan_clk edge k after scan_en rises
-clocks group k modulo 4 only, so one pattern bit is shifted into every chain
-in four scan_clk cycles. scan_en must be 1 for a multiple of four edges.
+from scan_in(n) to scan_out(n). They are stitched at placement, so the RTL
+ties scan_out to 0 and only the netlist shifts. They form four shift
+groups: group g holds chains 4g to 4g+3. While scan_en is 1, scan_clk edge
+k after scan_en rises clocks group k modulo 4 only, so one pattern bit is
+shifted into every chain in four scan_clk cycles. scan_en must be 1 for a
+multiple of four edges.
 Capture clocks all groups at once.
 
 Memory BIST runs March C- on all 12 SRAMs with two data backgrounds

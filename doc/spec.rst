@@ -599,9 +599,8 @@ the split of the code unit's ring (see below) brought the clock gates to
 stages, the flow's synthesis has 9,212 flip-flops behind 146 clock gates.
 The 23 flops that are not swapped are the 21 of the test data register and
 the 2 of the stagger counter, so 9,189 flops go into the chains. The
-chains are stitched at placement. That step is not in the flow yet, and
-until it is, ``scan_out`` is tied to 0 in the RTL and shift mode has no
-timed path into any register.
+chains are stitched at placement, so the RTL ties ``scan_out`` to 0 and
+only the netlist shifts.
 
 Chains and groups
 ~~~~~~~~~~~~~~~~~
