@@ -1269,16 +1269,18 @@ ECOs
 Once a release is signed off, a change to its function is made as an ECO
 on the released layout. The base's RTL, flow scripts, constraints and
 settings stay as they are, so ``make`` still rebuilds the released
-database. The ECO's RTL, model, document and test changes are one patch in
-``eco/``, which ``make eco1-tree`` applies to a copy of the checkout in
-``build/eco1/tree``. The copy's RTL is synthesised by the base's synthesis
-stage as the ECO's reference netlist (``make eco1-ref``), and
-``flow/eco1.tcl`` edits the base's final database (``make eco1``). The
-ECO has its own sign-off configuration, ``signoff/butare_ps_eco1.toml``,
-which includes the same locked limits and the base's shared settings
-(``signoff/butare_ps.common.toml``), is run in the copy, and holds the
-edit to its goals with a ``[frozen]`` table that starts from the base's
-final database.
+database. Each ECO's RTL, model, document, test and constraint changes are
+one patch in ``eco/``, which make applies, after the patches of the ECOs
+before it, to a copy of the checkout in ``build/ecoN/tree``. The copy's
+RTL is synthesised by the base's synthesis stage as the ECO's reference
+netlist (``make ecoN-ref``), and ``flow/ecoN.tcl`` edits the final
+database of the revision before (``make ecoN``). Each ECO has its own
+sign-off configuration, ``signoff/butare_ps_ecoN.toml``, which includes the
+same locked limits and the base's shared settings
+(``signoff/butare_ps.common.toml``), is run in the copy, and holds the edit
+to its goals with a ``[frozen]`` table that starts from the database the
+ECO edits. Release 1.2 is ECO 2 on ECO 1 on release 1.1, and ``make
+signoff`` signs off ECO 2.
 
 ECO 1
 ~~~~~
@@ -1330,6 +1332,65 @@ are the 23 that the ECO's log lists. The detailed router also rewires some
 neighbouring nets where it takes pin access beside the new cells, which
 no setting of the router prevents, so the bound on nets rerouted allows for
 them (see ``runs/`` for the count of each run).
+
+ECO 2
+~~~~~
+
+ECO 2 is revision 0x4250_0102. It mends three faults of revision 0x0101.
+
+* A bist_run held at 1 through rst_n started a new BIST run two cycles
+  after the core left reset, because the bist_run synchronizer and the
+  edge register reset to 0 while bist_run, in the tdr_tck domain, keeps its
+  value. They reset to 1 now (``mbist.sv``).
+* rst_n cleared the reg_clk synchronizer of the register port at once, so
+  its assertion reached ``request``, reg_ack and the read data's clock gate
+  between reg_clk edges, through the take and answer terms, and an access
+  in flight could be acknowledged and performed again or acknowledged with
+  the previous read data. ``u_port_core_reset`` now samples rst_n as data
+  (``reset_sync.sv``, ``SAMPLE_ASSERTION``), so both edges arrive on
+  reg_clk edges. The reset crossing entry of
+  ``signoff/butare_ps.common.toml`` accepts rst_n only into the clk
+  domain's synchronizer, and a synchroniser entry accepts it into
+  ``u_port_core_reset``, so the crossing check fails on revisions 0x0100
+  and 0x0101 and passes on 0x0102.
+* In shift the constraints held every SCE pin at 1, the clock gates'
+  included, so no check ended at a clock gate's SCE pin, where the stagger
+  phase arrives. They now hold only the scan flops' SCE pins, so the
+  gates' SCE setup and hold are timed in shift.
+
+In the netlist, synthesis maps a register that resets to 1 onto the
+reset flop with its level inverted, so ``flow/eco2.tcl`` keeps the three
+registers of the bist_run edge detector, puts an inverter in front of the
+first stage, and swaps the two inputs of the start gate (a nor2b that read
+run_sync & ~run_seen and now reads ~q & run_seen' of the inverted
+registers). For the register port it moves rst_n from the two
+synchronizer flops' clear pins to the first flop's D pin and ties both
+clears to the tie cell that fed that D pin. The ID moves from 0x4250_0101
+to 0x4250_0102, so ECO 1's gate on read data bit 0 comes out and a gate of
+the same kind goes in on bit 1. The script finds every cell from register
+names, the rst_n port and ECO 1's gate, and stops if the structure is not
+the expected one. The hold step's scripts (``flow/hold_scan.tcl`` and
+``flow/hold_eco.tcl``) then run on the edited database with the ECO's
+constraints, so that a new endpoint, such as rst_n into the first flop's D
+pin in capture, is mended like any other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells
+   * - ~bist_run into the first flop of the bist_run synchronizer
+     - 1 added (inv)
+   * - start = ~q & run_seen' at the existing nor2b
+     - none (its two inputs swap nets)
+   * - rst_n into the data pin of ``u_port_core_reset``'s first flop
+     - none (three pins move between existing nets)
+   * - ID bit 0 back to the read mux, ID bit 1 OR (access_addr = 0)
+     - 1 removed (ECO 1's nand2b), 1 added (nand2b)
+
+So the goals of ``signoff/butare_ps_eco2.toml`` are 2 cells added, 1
+removed, none resized and none moved, with no delay cell expected from
+the hold step.
 
 Open points
 -----------

@@ -56,20 +56,21 @@ collect() {
 ) &
 function_job=$!
 
-# apply ECO 1 to a copy of the checkout and start its bench checks in the
-# copy, where design.json, the bench and its cases are the patched ones
-step eco1_tree make eco1-tree
+# apply ECO 1 and ECO 2 to a copy of the checkout and start its bench
+# checks in the copy, where design.json, the bench and its cases are the
+# patched ones
+step eco2_tree make eco2-tree
 (
-  cd build/eco1/tree && signoff run signoff/butare_ps_eco1.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out "$root/build/ci/signoff_eco1_function"
-  echo $? > "$root/build/ci/signoff_eco1_function.status"
-) > build/ci/signoff_eco1_function.log 2>&1 &
-eco1_function_job=$!
+  cd build/eco2/tree && signoff run signoff/butare_ps_eco2.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out "$root/build/ci/signoff_eco2_function"
+  echo $? > "$root/build/ci/signoff_eco2_function.status"
+) > build/ci/signoff_eco2_function.log 2>&1 &
+eco2_function_job=$!
 
 step model_tests python3 -m pytest -q model/test_model.py
 step port_monitors scripts/port_monitors.sh
-step eco1_model_tests python3 -m pytest -q -p no:cacheprovider build/eco1/tree/model/test_model.py
-step eco1_port_monitors build/eco1/tree/scripts/port_monitors.sh
+step eco2_model_tests python3 -m pytest -q -p no:cacheprovider build/eco2/tree/model/test_model.py
+step eco2_port_monitors build/eco2/tree/scripts/port_monitors.sh
 step flow_to_global_place make ci-flow
 step detailed_place make place
 step signoff_early make early
@@ -77,7 +78,7 @@ step floorplan_check make check-floorplan
 
 # collect the bench checks
 collect signoff_function $function_job "lock, design, bench, coverage, mutants"
-collect signoff_eco1_function $eco1_function_job "ECO 1 lock, design, bench, coverage, mutants"
+collect signoff_eco2_function $eco2_function_job "ECO 2 lock, design, bench, coverage, mutants"
 
 # summarize
 if [ $failed -gt 0 ]; then

@@ -155,6 +155,145 @@ dict for {group names} [lsort -stride 2 -index 0 $groups] {
   }
 }
 
+# setup and hold at the clock gates' SCE pins in each group
+# A gate's SCE takes its group's stagger phase, which changes on every scan
+# edge, so a short hold lets the group fire one edge early. A gate's group
+# is that of the scan flops that its clock reaches. A gate that clocks only
+# SRAMs takes the group of the gates whose SCE comes from the same driver.
+set group_of [dict create]
+dict for {group names} $groups {
+  foreach name $names {
+    dict set group_of $name $group
+  }
+}
+
+proc buffer_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_buf_} $master]} {
+    return [$inst findITerm X]
+  }
+  if {[regexp {^sg13g2_inv_} $master]} {
+    return [$inst findITerm Y]
+  }
+  return NULL
+}
+
+proc flop_group {inst} {
+  set front [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[dict exists $::group_of [$load getName]]} {
+          return [dict get $::group_of [$load getName]]
+        }
+        set out [buffer_output $load]
+        if {$out ne "NULL"} {
+          lappend next [$out getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return ""
+}
+
+proc sce_driver {inst} {
+  set net [[$inst findITerm SCE] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set source [$driver getInst]
+    if {[buffer_output $source] eq "NULL" || [string match *inv* [[$source getMaster] getName]]} {
+      return [string map {\\ ""} [$source getName]]
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+set gate_group [dict create]
+set driver_group [dict create]
+set gate_cells {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  lappend gate_cells $inst
+  set group [flop_group $inst]
+  if {$group ne ""} {
+    dict set gate_group [$inst getName] $group
+    dict set driver_group [sce_driver $inst] $group
+  }
+}
+foreach inst $gate_cells {
+  if {[dict exists $gate_group [$inst getName]]} continue
+  set driver [sce_driver $inst]
+  if {[dict exists $driver_group $driver]} {
+    dict set gate_group [$inst getName] [dict get $driver_group $driver]
+  }
+}
+
+set gate_hold [dict create]
+set gate_setup [dict create]
+set gate_count [dict create]
+set gate_untimed [dict create]
+foreach inst $gate_cells {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![dict exists $gate_group [$inst getName]]} {
+    puts "shift_hold: $corner clock gate $name has no group: its clock reaches no scan flop, and no gate of a group shares its SCE driver"
+    set failed 1
+    continue
+  }
+  set group [dict get $gate_group [$inst getName]]
+  dict incr gate_count $group
+  set pin [sta::find_pin "[$inst getName]/SCE"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    fail "no pin $name/SCE"
+  }
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {![timed $hold] || ![timed $setup]} {
+    dict incr gate_untimed $group
+    continue
+  }
+  if {![dict exists $gate_hold $group] || $hold < [lindex [dict get $gate_hold $group] 0]} {
+    dict set gate_hold $group [list $hold $name]
+  }
+  if {![dict exists $gate_setup $group] || $setup < [lindex [dict get $gate_setup $group] 0]} {
+    dict set gate_setup $group [list $setup $name]
+  }
+}
+foreach group [lsort [dict keys $groups]] {
+  if {![dict exists $gate_count $group]} {
+    puts "shift_hold: FAIL $corner group $group: no clock gate"
+    set failed 1
+    continue
+  }
+  if {[dict exists $gate_untimed $group]} {
+    puts "shift_hold: FAIL $corner group $group: [dict get $gate_untimed $group] of [dict get $gate_count $group]\
+      clock gate SCE pins have no timed setup or hold"
+    set failed 1
+  }
+  if {![dict exists $gate_hold $group]} continue
+  lassign [dict get $gate_hold $group] hold hold_gate
+  lassign [dict get $gate_setup $group] setup setup_gate
+  puts "shift_hold: $corner group $group: clock gate SCE worst hold slack [format %.3f $hold] ns at $hold_gate,\
+    worst setup slack [format %.3f $setup] ns at $setup_gate, [dict get $gate_count $group] gates"
+  if {$hold < $margin || $setup < 0} {
+    puts "shift_hold: FAIL $corner group $group: clock gate SCE timing is not closed with the margin of $margin ns"
+    set missed 1
+  }
+}
+
 # lockup latches on their own
 set lockups [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ sg13g2_dllrq_*" *] -filter "lib_pin_name == D"]
 foreach pin $lockups {
@@ -166,10 +305,10 @@ foreach pin $lockups {
 }
 
 if {$failed} {
-  fail "some scan data pins are not timed"
+  fail "some scan data pins or clock gate SCE pins are not timed"
 }
 if {[info exists missed]} {
-  fail "shift hold is not closed with margin in every group"
+  fail "shift hold or clock gate SCE timing is not closed with margin in every group"
 }
-puts "shift_hold: $corner corner: hold closed in every group"
+puts "shift_hold: $corner corner: hold and clock gate SCE timing closed in every group"
 

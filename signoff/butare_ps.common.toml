@@ -104,11 +104,29 @@ from = ["u_acc.u_acc_a*_b*.bist_fail", "u_profile.u_prof_b*.bist_fail"]
 reason = "fail bits are stable from before done rises until the next run, and are captured only after done is seen"
 
 # resets
+# Each reset clears its own domain at once and is released there through a
+# two-flop synchronizer. rst_n reaches the reg_clk half of the register port
+# only as the data of a synchronizer, so both its edges arrive there on
+# reg_clk edges.
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "reg_rst_n", "tdr_trst_n"]
+from = ["rst_n"]
+to = ["u_test_ctrl.u_core_reset.*"]
 modes = ["func", "bist"]
-reason = "each domain releases its reset through a two-flop synchronizer"
+reason = "rst_n clears the clk domain at once and is released there through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_test_ctrl.u_port_core_reset.*"]
+modes = ["func", "bist"]
+reason = "the reg_clk half of the register port samples rst_n in a two-flop synchronizer, so that neither its assertion nor its release changes a reg_clk register between edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n", "tdr_trst_n"]
+modes = ["func", "bist"]
+reason = "reg_rst_n and tdr_trst_n each clear only their own domain at once and are released there through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
