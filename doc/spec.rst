@@ -1390,7 +1390,9 @@ pin in capture, is mended like any other.
 
 So the goals of ``signoff/butare_ps_eco2.toml`` are 2 cells added, 1
 removed, none resized and none moved, with no delay cell expected from
-the hold step.
+the hold step. The nets whose pins change are the 10 that the ECO's log
+lists, and the bound on nets rerouted allows for the neighbours that the
+detailed router rewires, as in ECO 1.
 
 Open points
 -----------

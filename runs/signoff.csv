@@ -33,3 +33,20 @@ butare_ps_eco1,setup_slack_ns,0.137136
 butare_ps_eco1,synth_cells,46385
 butare_ps_eco1,timed_endpoints,89819
 butare_ps_eco1,wire_length_um,3.34383e+06
+butare_ps_eco2,bench_cycles,55482
+butare_ps_eco2,bench_load_end_ns,461207
+butare_ps_eco2,bench_load_start_ns,73187
+butare_ps_eco2,bench_partials_per_kcycle,2000
+butare_ps_eco2,cell_area_um2,1.12017e+06
+butare_ps_eco2,core_area_um2,4.69236e+06
+butare_ps_eco2,die_area_um2,4.85992e+06
+butare_ps_eco2,excepted_endpoints,3364
+butare_ps_eco2,exceptions,15
+butare_ps_eco2,hold_slack_ns,0.047525
+butare_ps_eco2,max_delays_ns,8.68
+butare_ps_eco2,period_ns,8.68
+butare_ps_eco2,power_mw,99.5026
+butare_ps_eco2,setup_slack_ns,0.137113
+butare_ps_eco2,synth_cells,46464
+butare_ps_eco2,timed_endpoints,89989
+butare_ps_eco2,wire_length_um,3.34391e+06

@@ -36,3 +36,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# 10 nets whose pins change, and the neighbours that the detailed router
+# rewires for pin access beside the new cells
+[[goal]]
+figure = "nets_rerouted"
+max = 90
