@@ -273,11 +273,11 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - ``e1_eco1.rst``
    * - R20
      - cb04874 (base, ECO 1) and c803d82 (ECO 2, sign-off) in one fresh clone (release 1.2)
-     - release 1.1 and ECO 1 rebuilt, ECO 2's GDS, views and whole sign-off of ``butare_ps_eco2``: 29 passed, record without a row; with ``--record`` SIGNOFF PASS; own checks 12 of 12
+     - release 1.1 and ECO 1 rebuilt, ECO 2's GDS, views and whole sign-off of ``butare_ps_eco2``: 29 passed, record without a row; with ``--record`` SIGNOFF PASS; with ``--release`` (163dc83) SIGNOFF PASS, 30 checks; own checks 12 of 12
      - +0.137
      - 0.00
      - +0.054 (fast)
      - not run (incremental)
      - 0 (main deck), LVS clean
      - 1,120,171 without macros
-     - ``r20_release12.rst``
+     - ``r20_release12.rst``, ``r20_handoff.rst``

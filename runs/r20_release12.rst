@@ -40,6 +40,12 @@ One fresh clone with an empty build folder (a link to a folder under
        sign-off and own checks
      - c803d82
      - 02:54 to 03:25 (31 min)
+   * - ``signoff run --record``, beside the own checks
+     - c803d82
+     - 03:19 to 03:40
+   * - ``signoff run --release``
+     - 163dc83
+     - about 20 min
 
 The clone was fast-forwarded from cb04874 to c803d82 between the first two
 steps. No input of a base or ECO 1 stage differs between the two commits,
@@ -268,6 +274,22 @@ the rows of ``butare_ps_eco2`` into ``runs/signoff.csv`` (03:19 to 03:40
 at -j 6): ``SIGNOFF PASS butare_ps_eco2: 29 passed; not applicable: lock,
 rebuilt, levels, faults, record``. The six surviving mutants are the six
 that ``doc/spec.rst`` explains.
+
+After the rows were committed, the copy was made again at commit 163dc83,
+which changes only document text in ``eco/eco2.patch`` (the copy's RTL,
+constraints, testbench, model and flow files equal c803d82's), and
+``signoff run signoff/butare_ps_eco2.toml --release`` ran on the same
+build (about 20 minutes at -j 8):
+
+::
+
+    PASS  frozen       7 of 7 items passed, 189 s
+    PASS  slack        84 of 84 items passed, 306 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS butare_ps_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its report is the one that ``runs/r20_handoff.rst`` excerpts.
 
 Own checks
 ----------
