@@ -289,7 +289,9 @@ build (about 20 minutes at -j 8):
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS butare_ps_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-Its report is the one that ``runs/r20_handoff.rst`` excerpts.
+Its report is the one that ``runs/r20_handoff.rst`` excerpts. Commit
+43739e9 then changed ECO 2's integration guide text only (the release's
+views and sign-off status); no sign-off ran on it.
 
 Own checks
 ----------

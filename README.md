@@ -26,10 +26,10 @@ c803d82, which changes no input of the earlier stages). Sign-off of ECO 2
 check for want of a row in `runs/signoff.csv`; with `--record` it gives
 SIGNOFF PASS, and the project's own checks pass 12 of 12**
 (`runs/r20_release12.rst`, excerpts in `runs/r20_handoff.rst`). On the
-same build at commit 163dc83, whose patched copy differs from c803d82's
-only in document text, `signoff run --release` gives **SIGNOFF PASS with
-30 checks passed**, the record check against the renewed
-`runs/signoff.csv` among them.
+same build at commit 163dc83, `signoff run --release` gives **SIGNOFF PASS
+with 30 checks passed**, the record check against the renewed
+`runs/signoff.csv` among them. The patched copies of c803d82, 163dc83 and
+43739e9 differ only in document text.
 
 Release 1.1 (commit 4392972, run R19, revision 0x0100) and ECO 1
 (revision 0x0101, run E1) each signed off in their own configuration.
