@@ -91,6 +91,11 @@ ECO 2
     eco2: 0 antenna repair rounds, no antenna violation
     eco2: 325 s
 
+Run on release 1.1's final database, which has no ECO 1 gate, the script
+stops and writes nothing (``Error: eco2.tcl, 231 eco2: no
+sg13g2_nand2b_1 eco1_block_id``, exit 1), after finding the start gate
+and the synchronizer as above.
+
 The inverter sits beside the bist_run synchronizer (``e2_eco2_run.png``)
 and the ID gate beside rdata_hold[1] at the register port
 (``e2_eco2_id.png``), each in the sites of two or three removed fill
