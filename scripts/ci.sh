@@ -56,21 +56,21 @@ collect() {
 ) &
 function_job=$!
 
-# apply ECO 1 and ECO 2 to a copy of the checkout and start its bench
-# checks in the copy, where design.json, the bench and its cases are the
-# patched ones
-step eco2_tree make eco2-tree
+# apply ECOs 1 to 3 to a copy of the checkout and start its bench checks
+# in the copy, where design.json, the bench and its cases are the patched
+# ones
+step eco3_tree make eco3-tree
 (
-  cd build/eco2/tree && signoff run signoff/butare_ps_eco2.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out "$root/build/ci/signoff_eco2_function"
-  echo $? > "$root/build/ci/signoff_eco2_function.status"
-) > build/ci/signoff_eco2_function.log 2>&1 &
-eco2_function_job=$!
+  cd build/eco3/tree && signoff run signoff/butare_ps_eco3.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out "$root/build/ci/signoff_eco3_function"
+  echo $? > "$root/build/ci/signoff_eco3_function.status"
+) > build/ci/signoff_eco3_function.log 2>&1 &
+eco3_function_job=$!
 
 step model_tests python3 -m pytest -q model/test_model.py
 step port_monitors scripts/port_monitors.sh
-step eco2_model_tests python3 -m pytest -q -p no:cacheprovider build/eco2/tree/model/test_model.py
-step eco2_port_monitors build/eco2/tree/scripts/port_monitors.sh
+step eco3_model_tests python3 -m pytest -q -p no:cacheprovider build/eco3/tree/model/test_model.py
+step eco3_port_monitors build/eco3/tree/scripts/port_monitors.sh
 step flow_to_global_place make ci-flow
 step detailed_place make place
 step signoff_early make early
@@ -78,7 +78,7 @@ step floorplan_check make check-floorplan
 
 # collect the bench checks
 collect signoff_function $function_job "lock, design, bench, coverage, mutants"
-collect signoff_eco2_function $eco2_function_job "ECO 2 lock, design, bench, coverage, mutants"
+collect signoff_eco3_function $eco3_function_job "ECO 3 lock, design, bench, coverage, mutants"
 
 # summarize
 if [ $failed -gt 0 ]; then

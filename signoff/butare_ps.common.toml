@@ -88,7 +88,7 @@ reason = "four-phase acknowledge from the clk half, held until the request falls
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write", "u_reg_port/rdata_hold"]
-reason = "address, write flag and data are held while the request is up, and read data while the acknowledge is up"
+reason = "address, write flag and data are held while the request is up. Read data is loaded only at the clk edge that raises the acknowledge, which the reg_clk half answers at most once, and is not loaded again before the request falls and rises, or, after rst_n, before the core leaves reset, which is after the reg_clk half has stopped answering"
 
 # memory BIST status
 # bist_run, the BIST start from the test data register, is held by case
@@ -104,23 +104,16 @@ from = ["u_acc.u_acc_a*_b*.bist_fail", "u_profile.u_prof_b*.bist_fail"]
 reason = "fail bits are stable from before done rises until the next run, and are captured only after done is seen"
 
 # resets
-# Each reset clears its own domain at once and is released there through a
-# two-flop synchronizer. rst_n reaches the reg_clk half of the register port
-# only as the data of a synchronizer, so both its edges arrive there on
-# reg_clk edges.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_test_ctrl.u_core_reset.*"]
-modes = ["func", "bist"]
-reason = "rst_n clears the clk domain at once and is released there through a two-flop synchronizer"
-
+# reg_rst_n and tdr_trst_n clear their own domains at once and are released
+# there through a two-flop synchronizer. rst_n reaches the clk domain and
+# the reg_clk half of the register port only as the data of a synchronizer,
+# so both its edges arrive on clock edges.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-to = ["u_test_ctrl.u_port_core_reset.*"]
+to = ["u_test_ctrl.u_core_reset.*", "u_test_ctrl.u_port_core_reset.*"]
 modes = ["func", "bist"]
-reason = "the reg_clk half of the register port samples rst_n in a two-flop synchronizer, so that neither its assertion nor its release changes a reg_clk register between edges"
+reason = "the core and the reg_clk half of the register port each sample rst_n in a two-flop synchronizer, so that neither its assertion nor its release changes a register between edges of its clock"
 
 [[crossing]]
 scheme = "reset"
