@@ -50,3 +50,20 @@ butare_ps_eco2,setup_slack_ns,0.137113
 butare_ps_eco2,synth_cells,46464
 butare_ps_eco2,timed_endpoints,89989
 butare_ps_eco2,wire_length_um,3.34391e+06
+butare_ps_eco3,bench_cycles,55482
+butare_ps_eco3,bench_load_end_ns,461207
+butare_ps_eco3,bench_load_start_ns,73187
+butare_ps_eco3,bench_partials_per_kcycle,2000
+butare_ps_eco3,cell_area_um2,1.12018e+06
+butare_ps_eco3,core_area_um2,4.69236e+06
+butare_ps_eco3,die_area_um2,4.85992e+06
+butare_ps_eco3,excepted_endpoints,3360
+butare_ps_eco3,exceptions,15
+butare_ps_eco3,hold_slack_ns,0.047324
+butare_ps_eco3,max_delays_ns,8.68
+butare_ps_eco3,period_ns,8.68
+butare_ps_eco3,power_mw,99.5022
+butare_ps_eco3,setup_slack_ns,0.137136
+butare_ps_eco3,synth_cells,46342
+butare_ps_eco3,timed_endpoints,89985
+butare_ps_eco3,wire_length_um,3.34399e+06
