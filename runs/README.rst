@@ -281,3 +281,13 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - 0 (main deck), LVS clean
      - 1,120,171 without macros
      - ``r20_release12.rst``, ``r20_handoff.rst``
+   * - E3
+     - ECO 3 by make (54662a5) in R20's build, sign-off in the patched copy of 4413d59 up to document text
+     - ECO 3's GDS, views and whole sign-off of ``butare_ps_eco3``: 29 passed, record without a row; with ``--record`` SIGNOFF PASS, 29 checks; own checks 14 of 14
+     - +0.137
+     - 0.00
+     - +0.054 (fast)
+     - not run (incremental)
+     - 0 (main deck), LVS clean
+     - 1,120,180 without macros
+     - ``e3_eco3.rst``
