@@ -291,3 +291,13 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - 0 (main deck), LVS clean
      - 1,120,180 without macros
      - ``e3_eco3.rst``
+   * - R21
+     - 4413d59 (clean checkout, release 1.3), one uninterrupted ``make signoff``
+     - release 1.1, ECO 1 and ECO 2 rebuilt byte for byte, ECO 3's GDS, views and whole sign-off of ``butare_ps_eco3``: SIGNOFF PASS, 30 checks, and the same with ``--release``; own checks 14 of 14
+     - +0.137
+     - 0.00
+     - +0.054 (fast)
+     - 0
+     - 0 (main deck), LVS clean
+     - 1,120,180 without macros
+     - ``r21_release13.rst``, ``r21_handoff.rst``
