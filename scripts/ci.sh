@@ -56,21 +56,21 @@ collect() {
 ) &
 function_job=$!
 
-# apply ECOs 1 to 3 to a copy of the checkout and start its bench checks
+# apply ECOs 1 to 4 to a copy of the checkout and start its bench checks
 # in the copy, where design.json, the bench and its cases are the patched
 # ones
-step eco3_tree make eco3-tree
+step eco4_tree make eco4-tree
 (
-  cd build/eco3/tree && signoff run signoff/butare_ps_eco3.toml --only lock,design,bench,coverage,mutants -j 4 \
-    --out "$root/build/ci/signoff_eco3_function"
-  echo $? > "$root/build/ci/signoff_eco3_function.status"
-) > build/ci/signoff_eco3_function.log 2>&1 &
-eco3_function_job=$!
+  cd build/eco4/tree && signoff run signoff/butare_ps_eco4.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out "$root/build/ci/signoff_eco4_function"
+  echo $? > "$root/build/ci/signoff_eco4_function.status"
+) > build/ci/signoff_eco4_function.log 2>&1 &
+eco4_function_job=$!
 
 step model_tests python3 -m pytest -q model/test_model.py
 step port_monitors scripts/port_monitors.sh
-step eco3_model_tests python3 -m pytest -q -p no:cacheprovider build/eco3/tree/model/test_model.py
-step eco3_port_monitors build/eco3/tree/scripts/port_monitors.sh
+step eco4_model_tests python3 -m pytest -q -p no:cacheprovider build/eco4/tree/model/test_model.py
+step eco4_port_monitors build/eco4/tree/scripts/port_monitors.sh
 step flow_to_global_place make ci-flow
 step detailed_place make place
 step signoff_early make early
@@ -78,7 +78,7 @@ step floorplan_check make check-floorplan
 
 # collect the bench checks
 collect signoff_function $function_job "lock, design, bench, coverage, mutants"
-collect signoff_eco3_function $eco3_function_job "ECO 3 lock, design, bench, coverage, mutants"
+collect signoff_eco4_function $eco4_function_job "ECO 4 lock, design, bench, coverage, mutants"
 
 # summarize
 if [ $failed -gt 0 ]; then

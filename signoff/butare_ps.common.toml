@@ -99,9 +99,9 @@ from = ["bist_done"]
 reason = "BIST done into the test data register"
 
 [[crossing]]
-scheme = "static"
+scheme = "qualified"
 from = ["u_acc.u_acc_a*_b*.bist_fail", "u_profile.u_prof_b*.bist_fail"]
-reason = "fail bits are stable from before done rises until the next run, and are captured only after done is seen"
+reason = "the test data register samples the fail bits into fail_held only while done_sync is 0 and shows the held sample only while done_sync and done_last are 1, so the sample shown was taken half a tck cycle after one sample of done at 1 and before the next, while a reset or a new run had not yet cleared them"
 
 # resets
 # reg_rst_n and tdr_trst_n clear their own domains at once and are released
