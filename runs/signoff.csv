@@ -67,3 +67,20 @@ butare_ps_eco3,setup_slack_ns,0.137136
 butare_ps_eco3,synth_cells,46342
 butare_ps_eco3,timed_endpoints,89985
 butare_ps_eco3,wire_length_um,3.34399e+06
+butare_ps_eco4,bench_cycles,55482
+butare_ps_eco4,bench_load_end_ns,461207
+butare_ps_eco4,bench_load_start_ns,73187
+butare_ps_eco4,bench_partials_per_kcycle,2000
+butare_ps_eco4,cell_area_um2,1.12124e+06
+butare_ps_eco4,core_area_um2,4.69236e+06
+butare_ps_eco4,die_area_um2,4.85992e+06
+butare_ps_eco4,excepted_endpoints,3360
+butare_ps_eco4,exceptions,15
+butare_ps_eco4,hold_slack_ns,0.047733
+butare_ps_eco4,max_delays_ns,8.68
+butare_ps_eco4,period_ns,8.68
+butare_ps_eco4,power_mw,99.5019
+butare_ps_eco4,setup_slack_ns,0.137118
+butare_ps_eco4,synth_cells,46349
+butare_ps_eco4,timed_endpoints,90089
+butare_ps_eco4,wire_length_um,3.34545e+06

@@ -12,12 +12,13 @@ odb = "build/orfs/results/ihp-sg13g2/butare_ps/eco4/6_final.odb"
 gds = "build/orfs/results/ihp-sg13g2/butare_ps/eco4/6_final.gds"
 
 # The ECO edits ECO 3's final database in place. Fill cells that give way
-# to new cells are not counted.
+# to new cells are not counted. The new registers of the test data register
+# and the inverters that clock fail_held are new sinks of the tdr_tck tree.
 [frozen]
 start = "build/orfs/results/ihp-sg13g2/butare_ps/eco3/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["eco2_block_id", "eco3_block_id"]
-reason = "ECO 4 sets bit 2 of the ID read in place of bits 0 and 1 for BLOCK_ID 0x4250_0104, so the gates of ECO 2 and ECO 3 on those bits come out"
+except = ["eco2_block_id", "eco3_block_id", "eco4_fail_clock_*", "u_tdr.done_last*", "u_tdr.fail_held*"]
+reason = "ECO 4 sets bit 2 of the ID read in place of bits 0 and 1 for BLOCK_ID 0x4250_0104, so the gates of ECO 2 and ECO 3 on those bits come out, and it hangs done_last and the twelve fail_held registers, with the two inverters that clock fail_held on the falling edge, on leaves of the tdr_tck tree, whose existing cells stay as they are"
 
 # ECO size, derived in doc/spec.rst, section ECO 4
 [[goal]]
