@@ -301,3 +301,23 @@ corners in func; DRC is the sign-off command's count on the GDS.
      - 0 (main deck), LVS clean
      - 1,120,180 without macros
      - ``r21_release13.rst``, ``r21_handoff.rst``
+   * - E4
+     - ECO 4 by make (153fc48) in R21's build; ``--record`` on it, and the frozen table of 96d819c with ``--only frozen``
+     - ECO 4's GDS, views and whole sign-off of ``butare_ps_eco4`` with ``--record``: 28 passed, frozen failed on the new tdr_tck sinks; with the table of 96d819c frozen passed; own checks 14 of 14
+     - +0.137
+     - 0.00
+     - +0.054 (fast)
+     - not run (incremental)
+     - 0 (main deck), LVS clean
+     - 1,121,240 without macros
+     - ``e4_eco4.rst``
+   * - R22
+     - 96d819c (clean checkout, release 1.4), one uninterrupted ``make signoff``
+     - release 1.1 and ECOs 1 to 3 rebuilt byte for byte, ECO 4's database equal to E4's, its GDS, views and whole sign-off of ``butare_ps_eco4``: SIGNOFF PASS, 30 checks, and the same with ``--release``; own checks 14 of 14
+     - +0.137
+     - 0.00
+     - +0.054 (fast)
+     - 0
+     - 0 (main deck), LVS clean
+     - 1,121,240 without macros
+     - ``r22_release14.rst``, ``r22_handoff.rst``

@@ -11,52 +11,56 @@ the chip's TAP loads.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of release 1.3, run R21 (`flow/gds_picture.py`, see `runs/`). The SRAMs
+The picture is the GDS of release 1.4, run R22 (`flow/gds_picture.py`, see `runs/`). The SRAMs
 stand in four rows of three on the north, south and east edges, the window,
 code unit and filters fill the west strip, and the peak detector sits by
 the east report pins.
 
 ## Status
 
-**Release 1.3 is revision 0x4250_0103: release 1.1 with ECO 1, ECO 2 and
-ECO 3. Run R21 built it with one `make signoff` from an empty build folder
-in a fresh clone of commit 4413d59: release 1.1 to GDS, the three ECOs,
-ECO 3's views, sign-off of ECO 3 (`signoff/butare_ps_eco3.toml`) with
-SIGNOFF PASS, 30 checks passed, and the project's own checks, 14 of 14
-passed** (`runs/r21_release13.rst`, excerpts in `runs/r21_handoff.rst`).
+**Release 1.4 is revision 0x4250_0104: release 1.1 with ECOs 1 to 4. Run
+R22 built it with one `make signoff` from an empty build folder in a fresh
+clone of commit 96d819c: release 1.1 to GDS, the four ECOs, ECO 4's
+views, sign-off of ECO 4 (`signoff/butare_ps_eco4.toml`) with SIGNOFF
+PASS, 30 checks passed, and the project's own checks, 14 of 14
+passed** (`runs/r22_release14.rst`, excerpts in `runs/r22_handoff.rst`).
 `signoff run --release` on the same build also gives **SIGNOFF PASS with
-30 checks**. The record check compares with rows that run E3's `--record`
-wrote before R21 started. Later commits change only the README and the
-run records, which no stage reads.
+30 checks**. The record check compares with rows that run E4's
+`--record` wrote before R22 started. Later commits change only the README
+and the run records, which no stage reads.
 
 Release 1.1 (commit 4392972, run R19, revision 0x0100), ECO 1 (revision
-0x0101, run E1) and release 1.2 (ECO 2, revision 0x0102, run R20) each
-signed off in their own configuration. R21 rebuilt release 1.1's final
-database byte for byte, and ECO 1 and ECO 2 made the same edits through
-make as in R20. ECO 3 mends one fault of revision 0x0102 (`doc/spec.rst`,
-section ECO 3; run E3, `runs/e3_eco3.rst`):
+0x0101, run E1), release 1.2 (ECO 2, revision 0x0102, run R20) and release
+1.3 (ECO 3, revision 0x0103, run R21) each signed off in their own
+configuration. R22 rebuilt release 1.1's final database byte for byte, and
+ECOs 1 to 3 made the same edits through make as in R21. ECO 4 mends one
+fault of revision 0x0103 (`doc/spec.rst`, section ECO 4; run E4,
+`runs/e4_eco4.rst`):
 
-- rst_n cleared the core at once, between clk edges, while the reg_clk
-  half of the register port still answers for two reg_clk edges after
-  rst_n falls and forwards `rdata_hold`. That register has no reset, and
-  its load enable and its data came from registers that rst_n cleared, so
-  a clear meeting a clk edge could spoil the read data of an acknowledged
-  read. The core now samples rst_n in `u_core_reset`'s two flops and is
-  cleared just after a clk edge. The four-state `read` run of
-  `tests/netlist/reset_tb.sv` returns reg_rdata `000000XX` on release
-  1.2's final netlist and the word from before the reset on release 1.3's,
-  and the crossing check with the current entries fails on release 1.2's
-  netlist.
+- rst_n, or the start of a new run, clears BIST done and the fail bits on
+  clk, between tdr_tck edges. The test data register captured the fail
+  bits as they were on clk and done from two tdr_tck flops, so a capture
+  in the first two tdr_tck cycles after the core entered reset or a run
+  started could show done at 1 with the fail bits cleared, and a failing
+  SRAM read as a pass. The register now samples the fail bits on the
+  falling edge of tdr_tck, keeps the sample taken between two samples of
+  done at 1, and captures it only together with done. The new runs
+  `reset_capture_0` to `reset_capture_2` and `run_start` of the netlist
+  BIST simulation and the testbench's `bist` run fail on release 1.3 and
+  pass on release 1.4, and the crossing check with the current entries
+  fails on release 1.3's netlist.
 
-The change shows at the ports (`doc/interface.rst`, Resets): the core
-enters reset at the second rising edge of clk after rst_n falls, clk must
-run while rst_n is 0, and at power-up tdr_trst_n must come before or with
-rst_n, since test_mode selects the clock that the reset is sampled on.
+The change shows at the ports (`doc/interface.rst`, Memory BIST and Test
+data register): a capture shows done at 1 with the fail bits of the
+finished run or done at 0 with none, done reaches the capture one
+tdr_tck edge later than before, and the fail bits read 0 while done reads
+0. A capture right after the update that starts a run can still show the
+previous run's result, done and fail bits together.
 
 The hold step (`flow/hold_scan.tcl`, `flow/hold_eco.tcl`) reads hold at
 every endpoint from the extraction in each mode and corner and puts a
 delay cell in front of any pin under 0.03 ns. In release 1.1 it mended
-u_acc_a0_b0's write-data pin A_DIN[3]; after the edits of ECO 2 and ECO 3
+u_acc_a0_b0's write-data pin A_DIN[3]; after the edits of ECOs 2 to 4
 it found no pin under 0.03 ns.
 
 RTL freeze: the RTL was frozen at commit 89f71cf. The accumulator pipeline
@@ -65,68 +69,75 @@ setup misses, with an independent review (`doc/design_review.rst`). Since
 release 1.1 the RTL changes only as ECO patches in `eco/`.
 
 Figures name the run in `runs/` that gave them. Release 1.1's figures
-come from run R19 and release 1.3's from run R21; "same" means equal to
+come from run R19 and release 1.4's from run R22; "same" means equal to
 release 1.1's figure.
 
-| target | limit | release 1.1 (R19) | release 1.3 (R21) |
+| target | limit | release 1.1 (R19) | release 1.4 (R22) |
 | --- | --- | --- | --- |
-| cells (buffers and ties aside) | about 33,000 | 37,278 logic cells and 9,212 registers in the flow's synthesis | 37,286 logic cells and 9,212 registers in the synthesis of revision 0x0103; ECO 1 added 8 cells and removed 1, ECO 2 added 2 and removed 1, ECO 3 added 1 |
+| cells (buffers and ties aside) | about 33,000 | 37,278 logic cells and 9,212 registers in the flow's synthesis | 37,265 logic cells and 9,225 registers in the synthesis of revision 0x0104; ECO 1 added 8 cells and removed 1, ECO 2 added 2 and removed 1, ECO 3 added 1, ECO 4 added 52 and removed 2 |
 | FILTER_CHIPS | 32 to 64 | 64 (S1) | same |
 | throughput | 2,000 partials per 1,000 cycles | 2,000 (bench workload) | same |
-| starting utilization | 52% | 52.32% at the floorplan; 53.19% placed, 56.35% routed (sign-off's count) | same placement; 56.35% routed |
+| starting utilization | 52% | 52.32% at the floorplan; 53.19% placed, 56.35% routed (sign-off's count) | same placement; 56.38% routed |
 | die | 1.6:1, at most 4,860,000 um2 | 2,774.88 x 1,751.40 um, 4,859,925 um2 | same |
-| setup, every mode, slow corner | 0 ns | func and bist +0.137 ns, shift and capture +0.412 ns (clock gates' SCE not timed) | func and bist +0.137 ns, shift +0.167 ns (a clock gate's SCE), capture +0.412 ns |
-| hold, every mode and corner | 0 ns | func and bist +0.206 ns (slow), +0.121 ns (typical), +0.054 ns (fast); shift and capture +0.224, +0.121, +0.048 ns | func and bist same; shift and capture +0.229, +0.121, +0.047 ns |
+| setup, every mode, slow corner | 0 ns | func and bist +0.137 ns, shift and capture +0.412 ns (clock gates' SCE not timed) | func and bist +0.137 ns, shift +0.210 ns (a clock gate's SCE), capture +0.409 ns |
+| hold, every mode and corner | 0 ns | func and bist +0.206 ns (slow), +0.121 ns (typical), +0.054 ns (fast); shift and capture +0.224, +0.121, +0.048 ns | func and bist same; shift and capture +0.224, +0.121, +0.048 ns |
 | flow's slack against sign-off's | within 25 ps | equal in every mode at the slow and fast corners | equal in every mode at the slow and fast corners |
-| shift hold per group, Q to SI | 0.03 ns margin | slow 0.224 / 0.275 / 0.272 / 0.323, fast 0.056 / 0.074 / 0.056 / 0.031 ns (own check; sign-off reads 0.048 ns at group 3's worst pin, see What is open) | slow 0.229 / 0.275 / 0.272 / 0.323, fast 0.063 / 0.074 / 0.056 / 0.031 ns (own check; sign-off 0.047 ns at group 3's worst pin) |
-| clock gate SCE setup and hold in shift, per group | 0.03 ns margin | not timed by its sign-off | hold slow 2.312 / 1.324 / 1.735 / 2.347, fast 0.838 / 0.484 / 0.643 / 0.822 ns; setup slow 1.869 / 1.225 / 0.202 / 0.259 ns (own check; sign-off 0.167 ns at group 2's worst pin) |
+| shift hold per group, Q to SI | 0.03 ns margin | slow 0.224 / 0.275 / 0.272 / 0.323, fast 0.056 / 0.074 / 0.056 / 0.031 ns (own check; sign-off reads 0.048 ns at group 3's worst pin, see What is open) | slow 0.224 / 0.275 / 0.272 / 0.323, fast 0.056 / 0.074 / 0.056 / 0.031 ns (own check; sign-off 0.048 ns at group 3's worst pin) |
+| clock gate SCE setup and hold in shift, per group | 0.03 ns margin | not timed by its sign-off | hold slow 2.311 / 1.324 / 1.734 / 2.347, fast 0.838 / 0.484 / 0.644 / 0.822 ns; setup slow 1.868 / 1.225 / 0.244 / 0.246 ns (own check; sign-off 0.210 ns at group 2's worst pin) |
 | clock insertion, slow | 3.0 ns | 2.238 to 2.702 ns (fast 0.983 to 1.213) | same |
 | clock skew, every clk pin | 0.6 ns | 0.464 ns slow, 0.230 ns fast (sign-off's clock_skew 0.370 ns); the flops alone spread 0.389 ns slow, against the plan's 0.25 ns (R8: 0.676 ns, a miss) | same |
 | SRAM clock ahead of the flop mean, slow | 0.25 to 0.35 ns (plan) | 0.258 to 0.315 ns (R15: 0.182 ns at the least, a miss) | same |
-| slew, load, fanout | Liberty's limits | 0 pins over; clock pin slew 53.5 ps at the typical corner (limit 150) | same |
+| slew, load, fanout | Liberty's limits | 0 pins over; clock pin slew 53.5 ps at the typical corner (limit 150) | 0 pins over; clock pin slew 78.3 ps at the typical corner, at a fail_held register of ECO 4 |
 | antenna ratio | kit's rules | clean | clean |
 | static IR per rail, workload | 1.6% | VDD 0.95%, VSS 1.01% (workload power 99.5 mW, typical corner) | same |
 | shift IR per group at 1.25 x, 50% toggle | 2% | VDD / VSS 0.55 / 0.59, 0.51 / 0.54, 0.62 / 0.67, 0.94 / 0.96% (estimate: typical corner) | same |
 | hold buffers | under 8% of cell area | 1.66% (1,076 cells, the hold step's one among them) | same |
 | scan chains | 16, within 5% | 572 to 580 flops, groups of 2,288 / 2,293 / 2,290 / 2,318 | same |
 | DRC, LVS | clean | clean (main deck), LVS clean | clean (main deck), LVS clean |
-| BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | pass, with reads through rst_n under an unknown clear (run `read`) |
-| bench, coverage, mutants | 12 runs, 90%, survivors explained | 12 pass; 99.17% lines, 98.44% branches; 26/30 and 18/20, six survivors explained in `doc/spec.rst` | 12 pass; 99.17% lines, 98.44% branches; 26/30 and 18/20 |
-| ECO size | each ECO's goals | | ECO 3: 1 added, 0 removed, 0 resized, 0 moved, 75 nets rerouted (goals 1, 0, 0, 0, 90); ECO 2 in R20: 2, 1, 0, 0, 83 |
-| core clear's fall into the read data gate | 0 ns (own check) | not timed (the clear comes from the port) | gate enable setup 3.860 ns, hold 3.833 ns slow, 1.350 ns fast; rdata_hold D hold 3.429 ns slow, 1.198 ns fast |
+| BIST and scan netlist simulations | pass | pass: 12 SRAMs through March C-, port faults set exactly their bits, every chain shifted with the stagger, reset from X, test mode | pass, with reads through rst_n under an unknown clear (run `read`) and captures across rst_n and run starts (runs `reset_capture_0` to `_2`, `run_start`) |
+| bench, coverage, mutants | 12 runs, 90%, survivors explained | 12 pass; 99.17% lines, 98.44% branches; 26/30 and 18/20, six survivors explained in `doc/spec.rst` | 12 pass; 99.73% lines, 99.23% branches; 26/30 and 18/20, the same six survivors |
+| ECO size | each ECO's goals | | ECO 4: 52 added, 2 removed, 0 resized, 0 moved, 179 nets rerouted (goals 60, 2, 0, 0, 200); ECO 3 in R21: 1, 0, 0, 0, 75 |
+| core clear's fall into the read data gate | 0 ns (own check) | not timed (the clear comes from the port) | gate enable setup 3.859 ns, hold 3.834 ns slow, 1.350 ns fast; rdata_hold D hold 3.429 ns slow, 1.198 ns fast |
 
 Each group's shift hold, clock gate SCE timing and shift IR in release
-1.3:
+1.4:
 
 | group | shift hold slow (ns) | shift hold fast (ns) | SCE hold slow / fast (ns) | SCE setup slow (ns) | shift power at 1.25 x (mW) | shift IR VDD | shift IR VSS |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| 0 | 0.229 | 0.063 | 2.312 / 0.838 | 1.869 | 29.3 | 0.55% | 0.59% |
+| 0 | 0.224 | 0.056 | 2.311 / 0.838 | 1.868 | 29.4 | 0.55% | 0.59% |
 | 1 | 0.275 | 0.074 | 1.324 / 0.484 | 1.225 | 26.6 | 0.51% | 0.54% |
-| 2 | 0.272 | 0.056 | 1.735 / 0.643 | 0.202 | 29.5 | 0.62% | 0.67% |
-| 3 | 0.323 | 0.031 | 2.347 / 0.822 | 0.259 | 32.2 | 0.94% | 0.96% |
+| 2 | 0.272 | 0.056 | 1.734 / 0.644 | 0.244 | 29.6 | 0.62% | 0.67% |
+| 3 | 0.323 | 0.031 | 2.347 / 0.822 | 0.246 | 32.2 | 0.94% | 0.96% |
 
-Shift hold, SCE timing and shift IR come from run R21
+Shift hold, SCE timing and shift IR come from run R22
 (`scripts/shift_hold.tcl`, `scripts/shift_ir.tcl`). Group 0's shift hold
-moved from R20's 0.224 and 0.056 ns with ECO 3's tie-off of the core reset
-synchronizer's clears. Shift IR figures are
-estimates at the typical corner.
+is back at R20's 0.224 and 0.056 ns (R21: 0.229 and 0.063 ns), and the
+SCE setup of groups 2 and 3 moved from R21's 0.202 and 0.259 ns. None of
+these paths passes a cell of ECO 3 or ECO 4; the detailed router rewires
+nets beside each ECO's, and the changes were not traced further. Shift IR
+figures are estimates at the typical corner.
 
 ### Release notes
 
-Release 1.3 is revision 0x4250_0103, built and signed off by run R21
-(`runs/r21_release13.rst`). It is release 1.1 with three ECOs on its
+Release 1.4 is revision 0x4250_0104, built and signed off by run R22
+(`runs/r22_release14.rst`). It is release 1.1 with four ECOs on its
 layout: ECO 1 gives a list that completes while a word is taken at the
 report port credit for that word, ECO 2 keeps rst_n from starting BIST
 through a held bist_run, brings rst_n into the reg_clk half of the
 register port through its synchronizer and times the clock gates' SCE pins
-in shift, and ECO 3 brings rst_n into the core through its synchronizer,
-so that a read answered after rst_n falls carries the value from before
-the reset. ECO 1 was never released on its own. The patches and scripts
-of ECO 1 and ECO 2 build the layout that ECO 3 edits. Their own sign-offs
-(`make eco1-signoff`, `make eco2-signoff`) and CI checks are no longer
-part of `make signoff` or CI; they ran at commits cb04874 (ECO 1) and
-c803d82 to 9bdfbbf (ECO 2, run R20). The release's hand-off views are in
-`build/views/eco3/`.
+in shift, ECO 3 brings rst_n into the core through its synchronizer, so
+that a read answered after rst_n falls carries the value from before the
+reset, and ECO 4 makes every capture of the test data register show BIST
+done and the fail bits of one state. ECO 1 was never released on its own.
+The patches and scripts of ECOs 1 to 3 build the layout that ECO 4 edits.
+Their own sign-offs (`make eco1-signoff` to `make eco3-signoff`) and CI
+checks are no longer part of `make signoff` or CI; they ran at commits
+cb04874 (ECO 1), c803d82 to 9bdfbbf (ECO 2, run R20) and 54662a5 to
+f031629 (ECO 3, run R21). The release's hand-off views are in
+`build/views/eco4/`.
+
+Release 1.3 is revision 0x4250_0103, built and signed off by run R21
+(`runs/r21_release13.rst`).
 
 Release 1.2 is revision 0x4250_0102, built and signed off by run R20
 (`runs/r20_release12.rst`).
@@ -150,19 +161,18 @@ estimates (R17, R18, R19). The RTL, constraints and limits are those of
 ### What is open
 
 - The ECOs' sign-offs run in the patched copies `build/eco1/tree` to
-  `build/eco3/tree`, which have no locked files beside them, so their lock
+  `build/eco4/tree`, which have no locked files beside them, so their lock
   check is not applicable. The copy's `signoff/` must equal the
   checkout's, and CI's lock check on the base covers the locked files.
 - The detailed router rewires nets beside those whose pins an ECO changes
-  (70 beside ECO 3's 5 in R21, 73 beside ECO 2's 10 in R20, about 80
-  beside ECO 1's 23). Each ECO's goal allows for them, since no setting of
+  (107 beside ECO 4's 72 in E4, 70 beside ECO 3's 5 in R21, 73 beside
+  ECO 2's 10 in R20, about 80 beside ECO 1's 23). Each ECO's goal allows for them, since no setting of
   the router keeps them.
-- rst_n clears BIST done and the fail bits on clk, which is asynchronous
-  to tdr_tck, and the test data register captures the fail bits without a
-  synchronizer while done passes two tdr_tck flops. A capture in the first
-  two tdr_tck cycles after the core enters reset can therefore show done
-  at 1 with some or all fail bits cleared. `doc/interface.rst` tells the
-  tester to capture while rst_n is 1; the design is not changed for it.
+- The testbench gets fail bits only by giving a BIST run scan_clk edges in
+  test mode, where every SRAM is disabled (`doc/interface.rst`, Memory
+  BIST), because its runs may not reach inside the design. That sets all
+  12 bits at once. The netlist BIST simulation injects one macro's fault
+  and covers single bits.
 - The sign-off has no check on the falling edge of an asynchronous clear.
   `scripts/reset_assertion.tcl` times the core clear's fall only into the
   read data's clock gate and `rdata_hold`, the one register without a reset
@@ -178,13 +188,16 @@ estimates (R17, R18, R19). The RTL, constraints and limits are those of
   selects the clock that the core samples rst_n on. The `core_first` run
   judges rpt_valid from the first rst_n after tdr_trst_n, which the
   interface requires at power-up.
-- `flow/eco3.tcl` repeats the helper procedures and the fill placement of
-  `flow/eco2.tcl`, and the Makefile's ECO 3 block repeats ECO 2's. ECO 1's
-  and ECO 2's scripts build the layout that ECO 3 edits, so they are left
-  as they ran rather than moved onto shared code.
+- `flow/eco3.tcl` and `flow/eco4.tcl` repeat the helper procedures and
+  the fill placement of `flow/eco2.tcl`, `flow/eco4.tcl` also the truth
+  table procedures of `flow/eco1.tcl`, and the Makefile's blocks for
+  ECOs 3 and 4 repeat ECO 2's. The scripts of ECOs 1 to 3 build the layout
+  that ECO 4 edits, so they are left as they ran rather than moved onto
+  shared code.
 - The clock gates' SCE pins of group 2 get scan_en through a chain of
-  seven one-drive fanout buffers, which leaves 0.167 ns of setup at the
-  slow corner with the tester's 8 ns scan_en budget (R21). The tester
+  seven one-drive fanout buffers, which leaves 0.210 ns of setup at the
+  slow corner with the tester's 8 ns scan_en budget (R22; 0.167 ns in
+  R21). The tester
   holds scan_en for the whole of shift, so the stagger phase, with
   0.484 ns of hold or more, is what changes there.
 - The routed repair's last pass misjudges the hold of some SRAM input pins:
@@ -199,7 +212,7 @@ estimates (R17, R18, R19). The RTL, constraints and limits are those of
   the reference register of the scan inputs' delay is picked on an
   unloaded clock tree. At group 3 it reads 0.031 ns at the fast corner
   where sign-off, whose reference matches the tester's timing, reads
-  0.047 ns (R21; 0.016 ns pessimistic, and in R20 group 2 read 0.056
+  0.048 ns (R22; 0.017 ns pessimistic, and in R20 group 2 read 0.056
   against 0.072 ns). The
   table below gives the own check's figures.
 - The routed repair's functional pass still steps the SRAM clock pads on
@@ -231,8 +244,8 @@ estimates (R17, R18, R19). The RTL, constraints and limits are those of
 | `tb/`, `tests/` | self-checking top-level testbench, case generator and generated cases (`tests/cases/`), netlist testbenches (`tests/netlist/`) |
 | `sdc/` | constraints for the modes func, shift, capture and bist |
 | `flow/` | OpenROAD-flow-scripts settings, Tcl hooks (clock trunk, repair, routed repair, SRAM clock and hold steps, views) and Python floorplan and scan scripts |
-| `signoff/` | sign-off configurations of the base and ECOs 1 to 3, the settings they share, the specification's limits and the open items (`pending`) |
-| `eco/` | ECO patches to the released RTL, model, testbenches, documents, constraints and own checks (`eco1.patch` to `eco3.patch`) |
+| `signoff/` | sign-off configurations of the base and ECOs 1 to 4, the settings they share, the specification's limits and the open items (`pending`) |
+| `eco/` | ECO patches to the released RTL, model, testbenches, documents, constraints and own checks (`eco1.patch` to `eco4.patch`) |
 | `scripts/` | the project's own checks and the CI script |
 | `runs/` | table of runs, run records and pictures |
 
@@ -257,10 +270,10 @@ which runs the model tests, the testbench with its port monitors
 --only lock,design,bench,coverage,mutants`, the flow through global and detailed
 placement with its constraint, macro and supply checks, `signoff run
 --early` on the placed database, and the floorplan and scan chain checks.
-It also applies ECOs 1 to 3 (`eco/eco1.patch` to `eco/eco3.patch`) to a
-copy of the checkout in `build/eco3/tree` and runs the copy's model tests,
+It also applies ECOs 1 to 4 (`eco/eco1.patch` to `eco/eco4.patch`) to a
+copy of the checkout in `build/eco4/tree` and runs the copy's model tests,
 its testbench with the port monitors, and `signoff run
-signoff/butare_ps_eco3.toml --only lock,design,bench,coverage,mutants` in
+signoff/butare_ps_eco4.toml --only lock,design,bench,coverage,mutants` in
 the copy. It ends with a line `N passed, N failed`. `.ci/run` installs the
 Python packages and calls it.
 
@@ -270,51 +283,54 @@ The whole sign-off is
 
 which builds release 1.1 from synthesis to GDS (clock tree, global route,
 detailed route, routed repair, hold repair on the extracted routed
-database, fill), runs ECO 1, ECO 2 and then ECO 3 on it, and signs off
-ECO 3, revision 0x4250_0103 (`make eco3-signoff`). ECO 3's stage runs
-`flow/eco3.tcl` on ECO 2's final database, tables hold at every endpoint
-in every mode and corner on the edited database's extraction with ECO 3's
+database, fill), runs ECOs 1 to 4 on it in turn, and signs off ECO 4,
+revision 0x4250_0104 (`make eco4-signoff`). ECO 4's stage runs
+`flow/eco4.tcl` on ECO 3's final database, tables hold at every endpoint
+in every mode and corner on the edited database's extraction with ECO 4's
 constraints, mends any pin under 0.03 ns with the hold step's script, and
-writes the final database and GDS of the variant `eco3`. In the patched
-copy `build/eco3/tree` make then extracts the final database at each
+writes the final database and GDS of the variant `eco4`. In the patched
+copy `build/eco4/tree` make then extracts the final database at each
 corner as sign-off does, writes the flow's timing report for each mode and
-corner to `build/reports/eco3/` and the hand-off views to
-`build/views/eco3/` (GDS, LEF, Liberty at the slow, fast and typical
+corner to `build/reports/eco4/` and the hand-off views to
+`build/views/eco4/` (GDS, LEF, Liberty at the slow, fast and typical
 corners, each written in a session of its own, netlist, SPEF at each
 corner and one SDC for each mode), runs `signoff run
-signoff/butare_ps_eco3.toml` with every check in every mode and corner,
-and then `VARIANT=eco3 scripts/own_checks.sh`: scan chains, placed
+signoff/butare_ps_eco4.toml` with every check in every mode and corner,
+and then `VARIANT=eco4 scripts/own_checks.sh`: scan chains, placed
 utilization, hold-buffer area, clock insertion and skew at each corner,
 shift hold and the clock gates' SCE setup and hold per group at each
 corner, the core clear's fall into the read data gate at each corner,
-shift IR per group, and the BIST, four-state reset (with reads through
-rst_n), test-mode and scan shift netlist simulations. Every part runs even
-when one before it fails, and the command fails if any part failed. Run
-R21 took 2 h 32 min on 8 threads on an otherwise idle machine: release 1.1
-1 h 32 min (detailed routing 18 minutes, the routed repair 53), ECO 1 9,
-ECO 2 10 and ECO 3 11 minutes, ECO 3's views and sign-off 18 minutes and
-the own checks 12 (`runs/r21_release13.rst`).
+shift IR per group, and the BIST (with captures across rst_n and run
+starts), four-state reset (with reads through rst_n), test-mode and scan
+shift netlist simulations. Every part runs even when one before it fails,
+and the command fails if any part failed. Run R22 took 2 h 47 min on 8
+threads, with one CI run beside it: release 1.1 1 h 30 min (detailed
+routing 18 minutes, the routed repair 51), ECO 1 9, ECO 2 11, ECO 3 10
+and ECO 4 16 minutes, ECO 4's views and sign-off 16 minutes and the own
+checks 15 (`runs/r22_release14.rst`).
 `python3 scripts/excerpts.py VARIANT NAME OUT.rst` then writes the
 hand-off excerpts of a run into `runs/`.
 
 `make base-signoff` signs off release 1.1 alone (`signoff/butare_ps.toml`,
 views in `build/views/base/`), `make eco1-signoff` ECO 1 alone
-(`signoff/butare_ps_eco1.toml`) and `make eco2-signoff` release 1.2
-(`signoff/butare_ps_eco2.toml`). None is part of `make signoff` or CI any
+(`signoff/butare_ps_eco1.toml`), `make eco2-signoff` release 1.2
+(`signoff/butare_ps_eco2.toml`) and `make eco3-signoff` release 1.3
+(`signoff/butare_ps_eco3.toml`). None is part of `make signoff` or CI any
 more. The first two passed at commit cb04874 (runs R19 and E1), the third
-at c803d82 and 163dc83 (run R20), and its CI checks ran up to 9bdfbbf.
-With the current crossing entries all three fail the crossing check,
-since rst_n clears u_core_reset (and, before ECO 2, u_port_core_reset) at
-once, which is the fault that ECO 3 mends.
+at c803d82 and 163dc83 (run R20), with CI checks up to 9bdfbbf, and the
+fourth at 4413d59 (run R21), with CI checks up to f031629. With the
+current crossing entries all four fail the crossing check. In releases
+1.1 and 1.2 rst_n clears u_core_reset at once, and in all four the test
+data register captures the fail bits straight from clk, which are the
+faults that ECO 3 and ECO 4 mend.
 
 Single stages: `make synth`, `floorplan`, `global-place`, `place`, `cts`,
 `global-route`, `route`, `eco`, `hold`, `final`, `reports`, `views`, for
 ECO 1 `eco1-tree`, `eco1-ref`, `eco1`, `eco1-views`, and the same with
-`eco2` and `eco3` for ECO 2 and ECO 3. Every stage reruns when the
+`eco2` to `eco4` for ECOs 2 to 4. Every stage reruns when the
 content of its inputs changes. `make eco1-patch ECO1_SOURCE=DIR` writes
 `eco/eco1.patch` from the uncommitted changes of the checkout DIR, and
-`make eco2-patch ECO2_SOURCE=DIR` writes `eco/eco2.patch` from those of a
-checkout whose last commit applies `eco/eco1.patch`, and `make eco3-patch
-ECO3_SOURCE=DIR` writes `eco/eco3.patch` from those of a checkout whose
-last two commits apply the first two patches. Results
+`make ecoN-patch ECON_SOURCE=DIR` for N of 2 to 4 writes `eco/ecoN.patch`
+from those of a checkout whose last commits apply the patches before it.
+Results
 go to `build/`, which is best made a link to a folder outside the checkout.
